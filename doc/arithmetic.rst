@@ -74,7 +74,9 @@ polynomial
 
 so that W is 1 for r < r_in = r_out / 10 and 0 for r > r_out.
 
-If s = 0 or s >= 1, g0 = g1 = +0. Otherwise let s have exponent field e and fraction f, E = e - 127
+The kernel reads only the exponent and fraction of s, so a negative s (possible only with a
+negative scale) is taken as its magnitude. If s is zero or its magnitude is at least 1,
+g0 = g1 = +0. Otherwise let s have exponent field e and fraction f, E = e - 127
 (at most -1), odd = E mod 2 (0 or 1) and k = (E - odd) / 2. The power law is taken from k exactly and
 the rest from four tables of 64 segments each:
 

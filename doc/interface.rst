@@ -144,6 +144,9 @@ Beat     [63:0]                       [127:64]
 4 ...    entries 4b and 4b+1          entries 4b+2 and 4b+3
 ======== ============================ ============================
 
+In list beat b, entry 4b sits in bits [31:0], entry 4b+1 in [63:32], entry 4b+2 in [95:64] and
+entry 4b+3 in [127:96].
+
 Force and jerk are the slot's fix64 accumulators (Q32.32), summed over every pair of the sweep in
 two's complement with wrap-around.
 
@@ -178,11 +181,14 @@ a read-only register are acknowledged and ignored.
 Address    Name            Access Reset    Function
 ========== =============== ====== ======== =====================================================
 0x0000     ``ID``          RO     see text 0x4E465001
-0x0004     ``CTRL``        RW     0x1      [0] ``LIST_EN``: result records carry list beats
+0x0004     ``CTRL``        RW     0x1      [0] ``LIST_EN``: result records carry list beats,
+                                           read when each sweep's results are formed
 0x0008     ``SCRATCH``     RW     0x0      free for software, register domain
 0x0010     ``STATUS``      RO     0x0      compute domain, see below
 0x0014     ``SWEEPS``      RO     0x0      sweeps completed since compute reset
-0x0018     ``J_RECORDS``   RO     0x0      j records of the current or last sweep
+0x0018     ``J_RECORDS``   RO     0x0      j records of the current or last sweep, counted
+                                           from 0 again at the first record after an end
+                                           record
 0x001C     ``HOLD_CYCLES`` RO     0x0      cycles of the current or last sweep in which the ingress
                                            held j records for a full candidate FIFO
 0x0020     ``ERR_CLEAR``   WO     \-       a 1 clears the matching sticky bit of ``STATUS``
