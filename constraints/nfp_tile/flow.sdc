@@ -1,0 +1,50 @@
+# Neighbor force tile, for the flow: functional clocks with the scan enable left free (ps, fF)
+
+# compute clock
+create_clock -name clk_core -period 1000 [get_ports clk_core]
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -hold 10 [get_clocks clk_core]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# boundary drive and load
+# The load is one optimally repeated M4 segment of the top's wire and the repeater it drives.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 17 [all_outputs]
+
+# budgets against the mean register clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_core]
+
+# broadcast bus, drain select and reset copy from the hub
+set hub_inputs [get_ports {jb_* drain_addr* rst_core_n}]
+set_input_delay {*}$outside -max 200 $hub_inputs
+set_input_delay {*}$outside -min 20 $hub_inputs
+
+# root clock gate enable
+# The root gate is clocked at the tile's clock pin, ahead of the registers by the tile's insertion
+# delay, so this budget leaves that time and the gate's setup to the tile.
+set_input_delay {*}$outside -max 400 [get_ports clk_en]
+set_input_delay {*}$outside -min 20 [get_ports clk_en]
+
+# candidates and drain words to the hub
+set hub_outputs [get_ports {cand_* drain_data*}]
+set_output_delay {*}$outside -max 200 $hub_outputs
+set_output_delay {*}$outside -min 0 $hub_outputs
+
+# scan chains
+# The top port's nominal 100 ps and the top's repeated wire from the die edge.
+set_input_delay {*}$outside -max 350 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 350 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# scan enable
+# Left free here, so that both the capture and the shift paths are built and repaired for hold.
+# The budget is the top's buffer tree from the die edge.
+set_input_delay {*}$outside -max 250 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]

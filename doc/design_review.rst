@@ -1,0 +1,147 @@
+Design review
+=============
+
+Before any design work the plan was reviewed against the requirements by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across the boundaries and
+corners, the clock and power plans, and the design's own hazards. Only faults that could be shown
+with a failing case were kept. Each is listed with its severity, the fix now in the specification
+or the reason for none, and the test or run that covers it. S1 and S2 come from a second review of
+the reset and crossing behaviour.
+
+A high severity means that a requirement fails or that the design cannot be built as planned. A
+medium severity means that a requirement is at risk or that a redesign is likely. Runs marked "not
+run yet" wait for the first full pass through layout and sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - The jerk's changeover term missed a factor of the scale. With r_out = 2^-10 the term
+       b = m g1 (dx.dv) came out 2^20 too small, because ds/dt = 2 (dx.dv) scale and the
+       prescaled mass only absorbs 1/r_out^3. At dx = (3, 2, -1)e-4 and dv = (1, -3, 2)e-2
+       (s = 0.147) the jerk was (0.163, -0.489, 0.326) against (0.809, -0.058, 0.111) by finite
+       differences. A model written from the plan would have matched the RTL bit for bit.
+     - high
+     - Stage S also forms q = (dx.dv) x scale, and b = m g1 q.
+     - Model test (``model/test_model.py``): force and jerk against double precision and jerk
+       against finite differences of the force, at r_out other than 1.
+   * - R2
+     - The drain could start before the lists were written. A list of odd length kept its last
+       entry in the pairing register, so the drain read a word not written in this sweep. With a
+       burst of neighbors at the end of a sweep, 24 to 52 candidates were still queued when the
+       end record left the tiles, and drain reads met list writes on the single SRAM port.
+     - high
+     - The end record travels through every candidate FIFO as a marker. Each list manager writes
+       its half-filled words and reports done, and the drain waits for all four.
+     - Bench case ``lists`` (lengths 1, 3, 63, 64 and 65, ending in a neighbor burst on one hub),
+       in RTL and in gate-level simulation.
+   * - R3
+     - The self-pair was undefined. The j stream normally holds the i-particles themselves, which
+       gives dx = 0 and s = 0 32 times a sweep. Every list then held its own particle, and
+       s^-3/2 from a zero exponent (about 2^190) lay far beyond fp24.
+     - high
+     - A tile compares the j index with the slot's own index and on a match adds nothing and makes
+       no candidate. The result for distinct particles whose s flushes to zero is defined in the
+       Interface chapter.
+     - Bench case ``basic``, whose j stream holds every i record and one pair of distinct
+       coincident particles.
+   * - R4
+     - A reset could not pass gated clocks. With the compute reset asserted while idle, the hub
+       and tile reset stages sat behind gates that were off, so hubs 1 to 3 and all tiles kept
+       their state, and a candidate valid flop that started at 1 pushed a phantom candidate.
+     - high
+     - Reset stages and ``clk_en`` registers are on ungated clocks, and every clock gate is forced
+       on while its domain's reset is asserted.
+     - Four-state reset check from all-X with no traffic, and gate-level runs from random start
+       states. Not run yet.
+   * - R5
+     - The register crossing lost or invented accesses on a reset of one side. A register reset
+       after an odd number of accesses flipped the request toggle and caused a phantom access
+       with reset values. A compute reset alone replayed the last access or completed the next one
+       at once. Right after a register reset the synchronized compute reset flag still held its
+       reset value.
+     - high
+     - Each reset is synchronized into the other domain. Both toggles are held at 0 while either
+       side is in reset, and compute accesses wait until both sides are out of reset and the
+       handshake is idle.
+     - Bench runs ``reset_core``, ``reset_reg``, ``reset_both``, ``crossing_core`` and
+       ``crossing_reg``, with an access in the first cycle after each reset.
+   * - R6
+     - Clustered sweeps were throttled. With 64 consecutive j records inside the threshold of all
+       eight i-particles of one hub, 8 candidates came every 6 cycles against 6 pops. Even with
+       52 entries of FIFO slack the sweep reached only 5,268 pairs a kilocycle (5,205 at 512
+       records), below 5,300.
+     - medium
+     - A list manager pops up to two candidates a cycle and writes at most one word a cycle
+       through a short queue. Paired writes stay at two every three cycles even when every pair is
+       a neighbor.
+     - Bench run ``clustered`` with the cases ``clustered`` and ``allneighbors``, each printing
+       its throughput and hold cycles.
+   * - R7
+     - A config record could overtake pairs in flight. A config record taken six cycles after j
+       record n changed the scale and threshold used by record n's pairs at stages S and N, so all
+       32 of its pairs differed from the model's stream order.
+     - medium
+     - The ingress issues a config record only once the tile pipelines are empty.
+     - Bench case ``config_mid``, whose config record moves the threshold across the earlier
+       record's pairs.
+   * - R8
+     - ``I_SLOTS`` other than 2 did not map. At three slots a hub held 12 i-particles with 384
+       list words against 256 in one SRAM. At one slot two SRAMs would have left a list manager
+       serving eight tiles.
+     - medium
+     - The specification's table gives the SRAM count and mapping for each value: four at one and
+       two slots, six at three with two shared SRAMs and write arbiters.
+     - Elaboration at ``I_SLOTS`` = 1, 2 and 3 with an assertion that no list manager addresses
+       more than 256 words, and the bench at the chosen value.
+   * - R9
+     - The top logic did not fit 18,000 cells. Sixteen FIFOs of 16 entries with 32-bit words, 1,024
+       pairing flops and the rest of the top came to about 21,000 cells.
+     - medium
+     - FIFO words stay narrow (24 bits) and their depth is derived. The specification budgets the
+       top's cells by block. A count that is still off is corrected in the specification, not met by
+       padding or cutting logic.
+     - First synthesis of ``nfp_top``, with its cells reported by block.
+   * - R10
+     - As raised, an output with a 450 ps budget kept only about 25 ps for logic after 400 ps of
+       insertion delay.
+     - medium
+     - Rejected in that form, because the port budgets count from the mean clock arrival at the
+       level's registers, so the insertion delay cancels, and sign-off holds the port registers
+       within 30 ps of that mean. Kept is that logic after an output register loses the margin, so
+       every top output comes straight from a register through a buffer, and ``s_axis_tready`` is
+       registered with a two-entry skid buffer.
+     - Routed timing of the port paths at SS and FF, and sign-off's clocks check. Not run yet.
+   * - R11
+     - As raised, the tile's insertion delay was to be added to its input delays.
+     - medium
+     - Rejected in that form, for the reason given under R10. Kept is that the hub register can sit
+       up to about 92 um from its farthest tile pin, not 70, where the SRAM's halo pushes it away,
+       and that minimum delays must come from the FF corner, or about 135 inputs of each tile get
+       needless hold buffers. The budgets now come from the repeated-wire estimate at 92 um with
+       minimums from FF, and are refreshed from the tile's measured insertion delay.
+     - Flat timing across the hierarchy on the ``jb_``, ``cand_`` and ``drain_`` paths against the
+       tile's own slacks, and a count of hold buffers on tile inputs. Not run yet.
+   * - S1
+     - A configuration write just after the compute reset ended was acknowledged but never
+       reached the compute domain.
+     - high
+     - The register side sends a ``CTRL`` snapshot once both sides are out of reset, writes wait
+       for the compute domain's acknowledge, and ``s_axis_tready`` stays 0 until the snapshot has
+       arrived (Interface chapter, Resets and the crossing).
+     - Bench runs ``registers`` (a ``CTRL`` write in the first cycle after a compute reset and one
+       during it) and ``crossing_core``.
+   * - S2
+     - A compute reset alone cleared the tiles' scale and threshold, and nothing defined how they
+       were restored.
+     - high
+     - Config records are the one source of these values. After a compute reset, i, j and end
+       records are discarded with ``NOCFG_ERR`` until a config record arrives.
+     - Bench run ``protocol`` (records without a config record after a compute reset give no
+       results and set ``NOCFG_ERR``).

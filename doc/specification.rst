@@ -1,0 +1,417 @@
+Specification
+=============
+
+The Elche-NFP macro computes the short-range share of the Hermite force and jerk between held
+i-particles and a stream of j-particles, and lists each i-particle's neighbors, for a
+planetary-formation N-body accelerator. Sixteen identical tiles do the pair arithmetic. The top
+feeds them one j record at a time over a broadcast bus, gathers their neighbor candidates into lists
+in four SRAMs and sends the results out when a sweep ends. The macro is built on ASAP7 and closes at
+1.0 GHz at the slow corner (SS, 0.63 V, 100 C). A chip carries eight of them.
+
+What is seen at the ports and registers is defined in the Interface chapter, and every number
+format and result bit in the Arithmetic chapter. The Kernel chapter gives the table fit. This
+chapter gives the structure, the sizes and the budgets that the implementation follows.
+
+Sweep and throughput
+--------------------
+
+A sweep loads up to 32 i-particles into the tiles, two to a tile (``I_SLOTS`` = 2), and then
+streams j records. Every j record is broadcast to all tiles, and each tile pairs it with both of its
+held i-particles in turn. A tile works on one Cartesian component a cycle, so a pair takes three
+cycles and a j record occupies a tile for 3 x ``I_SLOTS`` = 6 cycles. The ingress therefore issues a
+j record every six cycles, and the stream input is busy for three beats out of six.
+
+Across the macro that gives 16 tiles x 2 pairs every 6 cycles, which is 16 pairs every 3 cycles or
+5.33 pairs a cycle. At 1.0 GHz this is 5.33 G pairs/s. As an example, a sweep of 32 i records and
+1,000 j records has a j phase of 6,000 cycles for 32,000 pairs, which is 5,333 pairs a kilocycle.
+The testbench's workload run measures this figure over the j phase, and the target is at least
+5,300 pairs a kilocycle. The margin of 33 covers the hub skew and the few cycles in which the
+ingress holds for a full candidate FIFO.
+
+An end record closes the sweep. Once it has passed every tile pipeline and every list manager has
+written its last entries, the drain reads each i-particle's six accumulators and its list and sends
+one result record for each loaded i-particle.
+
+Tile
+----
+
+The tile is a pipeline of fixed latency with no stall. It sees component c of the current j record in
+cycle c of each three-cycle pair slot.
+
+=========== =================================================================================
+Stage group Work
+=========== =================================================================================
+J           j operand register, holds the three beats and replays them for each slot
+D           position difference in 64-bit fixed point, velocity difference in fp24
+C           conversion of the difference to fp24
+P           squares and dx.dv products on 16-bit significand multipliers
+S           r^2 and dx.dv once a pair, then s and q through the scale
+N           neighbor compare against the threshold, own-index check, candidate to the top
+K           scalar unit, g0 and g1 from the kernel tables
+M           a = m g0 and b = m g1 q, once a pair
+F           force and jerk of each component
+A           conversion to fix64 and accumulation in one cycle
+=========== =================================================================================
+
+The total latency is ``TILE_LATENCY`` in the shared package, and the ingress and the candidate FIFOs
+are sized from it. The difference and velocity of each component wait for the scalar result in a
+small register file for each slot rather than in a long shift chain.
+
+Every datapath group has its own clock gate, and the whole tile sits behind one root clock gate at
+its clock pin, enabled by ``clk_en``. The 64-bit registers (j position, i positions, differences and
+accumulators) are placed by script in columns ordered by bit, bit 0 nearest the pins, in the lower
+third of the tile. The scalar unit and the multipliers sit above them. At least 95% of these
+registers must lie within 2 um of their scripted site in the routed tile.
+
+Top
+---
+
+============================ ============ =====================================================
+Unit                         Place        Work
+============================ ============ =====================================================
+Ingress                      west end     stream slave with a two-entry skid buffer, record
+                                          parser, i-load order, j pacing, hold on a near-full
+                                          candidate FIFO
+Broadcast hubs (4)           spine        register the bus and pass it east, drive four tiles'
+                                          ``jb_`` pins, ``clk_en`` and reset, select drain words
+Candidate FIFOs (16)         spine        one beside each tile's pins, narrow words, carry the
+                                          end marker
+List managers (4)            spine        pop up to two candidates a cycle, pair two entries
+                                          into a 64-bit word, one write a cycle through a short
+                                          queue, count and flag overflow at 64
+SRAM wrappers (4)            spine        256 x 64, one in the middle of each hub
+Drain                        east end     reads accumulators and lists after every list manager
+                                          is done, forms the result stream
+Register block               west end     configuration, status and counters on ``clk_reg``,
+                                          toggle handshake to ``clk_core``
+============================ ============ =====================================================
+
+Tiles are numbered t = 2 x column + row, with column 0 at the west and row 0 above the spine. Hub k
+serves columns 2k and 2k + 1, so SRAM k holds the lists of i-particles 8k to 8k + 7, 32 words each.
+Each hub adds a register stage to the bus, so column pair k sees a beat k cycles after pair 0. Tiles
+need no lockstep, but the hold, the end record and the clock enables allow for that skew.
+
+Four tiles make at most four candidates every three cycles, which is two list words every three
+cycles once entries are paired. A list manager that pops two candidates a cycle therefore keeps up
+even when every pair is a neighbor.
+
+The candidate FIFO depth follows from what is still in flight when the ingress holds. After a FIFO
+reports near full, the ingress reacts within two cycles and the last record issued still has to pass
+the tile pipeline (``TILE_LATENCY``, 32 cycles), the hub skew (4 cycles) and two register stages. A
+tile makes at most one candidate every three cycles, so (32 + 4 + 2 + 2) / 3 + 1 = 14 candidates can
+arrive after the hold. With the near-full level of 2 this gives a depth of 16. A FIFO word holds the
+end marker, the slot and the 22-bit list entry, 24 bits in all.
+
+=========== ============ ======= =====================================================
+``I_SLOTS`` i-particles  SRAMs   Mapping
+=========== ============ ======= =====================================================
+1           16           4       one a hub, half used
+2 (planned) 32           4       one a hub, i-particles 8k to 8k + 7
+3           48           6       one a hub, plus one shared by hubs 0 and 1 and one by
+                                 hubs 2 and 3, each with a write arbiter
+=========== ============ ======= =====================================================
+
+A config record is issued only once the tile pipelines are empty, so it applies to every later
+record in stream order.
+
+Cell budget of the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+The specification sizes the top at 36,000 cells and the tile at 56,000. The requirements' first
+estimate of 18,000 cells for the top was made before the candidate FIFOs had their derived depth,
+and those FIFOs are the largest block. The budget below counts the registers that the RTL
+parameters give. The logic around them includes a multiplexer for every register with an enable,
+since ASAP7 has no enable flip-flop, and the read multiplexers of the FIFOs and queues. A tenth is
+kept for repair and clock buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Copies
+     - Registers a copy
+     - Cell budget
+   * - Candidate FIFO
+     - 16
+     - 400
+     - 18,400
+   * - List manager
+     - 4
+     - 680
+     - 6,800
+   * - Hub bus and drain path
+     - 4
+     - 250
+     - 2,400
+   * - Ingress
+     - 1
+     - 770
+     - 2,000
+   * - Drain
+     - 1
+     - 530
+     - 1,300
+   * - Register block, crossing and status
+     - 1
+     - 230
+     - 700
+   * - Repair and clock buffers
+     -
+     -
+     - 3,400
+   * - Total
+     -
+     - 11,600 in all
+     - 35,000
+
+The first synthesis of ``nfp_top`` reports its cells by block against this table. If a block is off
+by more than a tenth, the budget is corrected here with its cause, and no logic is added or removed
+to meet it.
+
+Floorplan
+---------
+
+The macro is a 2:1 rectangle. Eight tiles stand in a row above a horizontal spine and eight below it,
+and the spine holds the top logic and the SRAMs. The upper row is placed in R0 and the lower row is
+the same master mirrored about X, so that every tile's pins face the spine.
+
+Sizes
+~~~~~
+
+We derive the sizes from the tile's cell area, the tile utilization of 60%, the tile aspect of 0.5
+(width over height) and the 2:1 outline.
+
+======================= ============================================ ============
+Item                    Derivation                                   Value
+======================= ============================================ ============
+Tile cell area          first estimate, refreshed from synthesis     3,600 um2
+Tile area               3,600 / 0.60                                 6,000 um2
+Tile width w            sqrt(6,000 x 0.5)                            55 um
+Tile height h           2 w                                          110 um
+Channel c               between tiles, at most 12 um                 12 um
+End zone E              ingress and register block at the west,      32 um
+                        drain at the east, full height
+Die width W             8 w + 7 c + 2 E = 440 + 84 + 64              588 um
+Die height H            W / 2                                        294 um
+Edge margin m           tile row to the die edge                     2 um
+Spine height S          H - 2 h - 2 m                                70 um
+======================= ============================================ ============
+
+Because h = 2 w, the spine height can also be written S = 3.5 c + E - 2 m, which shows that the
+spine is set by the outline and not by the top's area. The spine between the end zones offers about
+37,000 um2, far more than the top's cells need, so it stays open for the broadcast wiring and
+the repeaters. The die is about 0.17 mm2. Its final size is fixed at freeze from the routed tile.
+
+Each hub spans two tile columns, 2 w + 2 c = 134 um. Its SRAM (16.72 x 42 um, R0 or MY) is centered
+in the hub with its pins, all on one edge in M4, toward the hub logic. In the 70 um spine the SRAM
+leaves 14 um above and below it for the hub's rows of cells.
+
+Edges and layers
+~~~~~~~~~~~~~~~~
+
+========================= ==================================================================
+Item                      Plan
+========================= ==================================================================
+West edge                 ``s_axis_``, ``reg_``, both clocks, both resets, half the scan ports
+East edge                 ``m_axis_``, the other half of the scan ports
+Tile pins                 all on the spine-facing edge, signals on M4 and M5
+Tile layers               M1 to M5, power pins on M5
+Top layers                signals M1 to M7, with M6 and M7 also over the tiles
+Power                     M8 and M9 mesh, with stacks to the tiles' M5 and to the spine's
+                          M5 and M1 rails
+========================= ==================================================================
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+The tile is closed alone, so its port budgets must stand for the top's wires before the top is
+placed. We estimate them with repeated-wire delay models. The register in a hub that drives a tile
+pin sits up to about 92 um from the farthest of its pins. That is 35 um across half of the spine
+plus up to 57 um along it, where the SRAM's halo pushes the register away from the hub's center.
+
+The delay per unit length of an optimally repeated wire is taken from "An interconnect width and
+spacing optimization model considering scattering effect" (Zhu, Wan and Yang), section 2.1, Delay,
+equations (2) to (4). It needs the repeater's output resistance r_s, input capacitance c_0 and
+output capacitance c_p, and the wire's resistance r and capacitance c per unit length. For a net
+with several sinks we follow "Interconnect Delay and Area Estimation for Multiple-Pin Nets" (Cong and
+Pan), sections Single Critical Sink with buffer insertion (BISWS) and Multiple Critical Sinks. There
+the delay to the farthest sink follows the linear model T = tau l + t_g of the two-pin net, and the
+tree delay is that of its worst leaf.
+
+The wire values are ASAP7's M4 and M5 from the platform's extraction settings (M4 20.3 ohm/um and
+0.189 fF/um, M5 19.3 ohm/um and 0.172 fF/um), on the 24 nm wide, 48 nm pitch tracks of the technology
+LEF. The repeater values come from the LVT inverter INVx1 in the Liberty tables, with r_s taken as the
+slope of delay against load and c_p as its intrinsic delay over r_s. M4 is the slower layer, so we
+use it throughout.
+
+=============================== =============== ===============
+Quantity                        SS              FF
+=============================== =============== ===============
+r_s (INVx1)                     4.46 kohm       2.16 kohm
+c_0 (INVx1)                     0.60 fF         0.71 fF
+c_p (INVx1)                     1.24 fF         1.63 fF
+tau, M4                         0.454 ps/um     0.351 ps/um
+Repeater spacing h_opt, M4      65 um           51 um
+Repeater size k_opt, M4         8.3             5.3
+Repeated wire over 92 um        41.8 ps         32.3 ps
+=============================== =============== ===============
+
+The budget of an input adds, at SS, the hub register's clock-to-output (DFFHQNx1, 69 ps), the
+repeated wire over 92 um (41.8 ps), one repeater's intrinsic delay t_g (BUFx4, 26 ps), the late
+derate of 5% and the 30 ps by which sign-off lets a port register differ from the mean clock arrival.
+An output adds the wire and repeater, two levels of selection in the hub (50 ps) and the capturing
+register's setup (14 ps), with the same derate and skew. The minimum of an input is the hub
+register's fastest clock-to-output at FF (26 ps) with the early derate and no wire, since the
+nearest pin can lie beside the register. The minimum of an output is 0, because the capturing
+register's hold at FF is below the tile register's clock-to-output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Estimate at SS
+     - Max budget
+     - Min budget
+     - Load
+   * - ``jb_``, ``drain_addr`` and ``rst_core_n`` in
+     - (69 + 41.8 + 26) x 1.05 + 30 = 174 ps
+     - 200 ps
+     - 20 ps
+     -
+   * - ``cand_`` and ``drain_data`` out
+     - (41.8 + 26 + 50 + 14) x 1.05 + 30 = 168 ps
+     - 200 ps
+     - 0
+     - 17 fF
+   * - ``clk_en`` in
+     - as ``jb_``, 174 ps
+     - 400 ps
+     - 20 ps
+     -
+   * - ``scan_in`` and ``scan_out`` at the functional clock
+     - the top's nominal 100 ps plus 330 um from the die edge, (150 + 26) x 1.05 + 30 = 215 ps
+     - 350 ps
+     - 0
+     - 17 fF
+   * - ``scan_in`` and ``scan_out`` in shift mode
+     - the top's budget of 2,000 ps plus the same wire
+     - 2,250 ps
+     - 0
+     - 17 fF
+
+We round the estimates up to the next 50 ps. The tile's inputs go straight into registers and its
+outputs come straight from registers, so the tile needs far less than the 770 ps that these budgets
+leave it. The output load is one optimally spaced M4 segment (65 um, 12.3 fF) and the repeater that
+it drives (k_opt x c_0, 5.0 fF). The driving cell of every input is BUFx2.
+
+The ``clk_en`` budget is set by the early clock at the tile's root gate (see Clocks). The tile side
+must fit the gate's setup (45 ps at SS), the tile's insertion delay and about 20 ps from the pin to
+the gate into the period less the setup uncertainty. With an insertion delay of 250 ps, at most 1000
+- 30 - 250 - 45 - 20 = 655 ps can go to the hub. The hub needs about 174 ps, as for the bus. A budget
+of 400 ps leaves about 225 ps of slack on the hub's side and 255 ps on the tile's.
+
+The constraints in ``constraints/nfp_tile`` carry these budgets, and the tile's sign-off
+configuration holds them as port limits. Once the tile's tree is built, the budgets are refreshed
+from its measured insertion delay, and flat timing across the hierarchy checks the ``jb_``,
+``cand_`` and ``drain_`` paths against the tile's own slacks.
+
+Clocks
+------
+
+``clk_core`` enters at the west edge at the middle of the spine. The top's tree is a trunk along the
+spine on M6 and M7 with a non-default rule, tapped once for each end zone and each hub. Each tap feeds
+the hub's flops, its SRAM's clock pin and its four tiles' ``clk_core`` pins. The SRAM clock pins are
+hung on the register tree after the trunk is built, so that the SRAMs are not clocked ahead of the
+logic around them.
+
+A tile's clock pin is balanced against the tile's own insertion delay, so that the tile's registers
+and the hub's registers see the same edge. The tile's pin, and the root clock gate right behind it,
+are therefore clocked early by that insertion delay. Our estimate is 150 to 250 ps, and we refresh
+it from the tile's built tree. The enable of the root gate comes from a hub flop on the late clock,
+so its path is short by the same amount. That flop is placed beside the tile's pins and sits on an
+ungated clock, and its budget is derived under Tile port budgets.
+
+Port budgets at both levels count from the mean clock arrival at that level's registers, so the
+insertion delay cancels. Sign-off holds the port registers within 30 ps of that mean on ASAP7. The
+end-zone registers are therefore balanced with the rest of the top, and every top output comes
+straight from a register through a buffer. The clock slew at the register pins must stay within
+60 ps at the typical corner.
+
+``clk_reg`` serves only the register block and the register side of the crossing, both in the west
+end zone. The two clocks are asynchronous. Every path between them passes a two-flop synchronizer
+(``nfp_sync``) or carries data that is held for the whole toggle handshake. These paths are bounded
+by a maximum delay of one ``clk_core`` period (1000 ps) without clock latency and have no hold check,
+so the held data always settles before the synchronized toggle samples it.
+
+========== ============ ============ =============================================
+Clock      Functional   Shift        Uncertainty (setup, hold)
+========== ============ ============ =============================================
+clk_core   1000 ps      10000 ps     30 ps, 10 ps
+clk_reg    5000 ps      10000 ps     150 ps, 150 ps
+========== ============ ============ =============================================
+
+Every timing run derates cells and nets by 5% early and late. The SRAM model has only a typical view,
+so its own delays are derated by 10%.
+
+Resets and modes
+----------------
+
+Both resets are synchronous inputs. Each is registered at its port and passed down a pipeline of one
+stage a hub and one a tile. The reset stages and the ``clk_en`` registers sit on ungated clocks, and
+every clock gate is forced on while its domain's reset is asserted. A reset thus reaches every flop
+even when the macro is idle. Each domain can be reset alone, and the Interface chapter gives what
+each reset clears and its minimum length.
+
+====== ======================== ============ ==========================================
+Mode   Clocks                   ``scan_en``  Constraints
+====== ======================== ============ ==========================================
+func   1.0 GHz and 200 MHz      0            ``func.sdc``
+shift  both at 100 MHz          1            ``shift.sdc``, resets held inactive
+====== ======================== ============ ==========================================
+
+Each level has both files in ``constraints/``, and a third, ``flow.sdc``, for the layout flow. It
+has the functional clocks with ``scan_en`` left free, so that the shift paths get hold repair. The
+flow reads the file again after the clock tree is built, and the port budgets then count from the
+measured mean arrival.
+
+Power
+-----
+
+Static IR drop may take 2% of the supply on each rail. The two levels share it, because their drops
+add. The tile may take 0.5% and the top's grid, from the M9 pins down to the tile pins, 1.5%. Each SRAM
+counts as 1.5 mW.
+
+With no records flowing, the standard-cell power must be at most 15% of that of the sustained
+workload, both at TT (0.70 V, 25 C) with the testbench's activity. The workload run prints the busy
+and idle windows that these two figures use. This ratio closes only if almost nothing is clocked
+when idle. Every tile's root gate is then off and the hub registers are gated. What keeps running
+is the top's clock trunk, the reset and enable stages, the ingress, which must see the next beat, and
+the register block.
+
+Scan
+----
+
+Every flop is on a scan chain of at most 300 flops. A chain stays within one level and one clock
+domain, so no lockup latches are needed. Clock gates take ``scan_en`` on their test input. No chain
+ends on the first stage of a synchronizer.
+
+============= ===================== ========= ================================
+Level         Domain                Chains    Capacity at 300 flops
+============= ===================== ========= ================================
+``nfp_tile``  ``clk_core``          20        6,000 flops
+``nfp_top``   ``clk_core``          44        13,200 flops
+``nfp_top``   ``clk_reg``           2         600 flops
+============= ===================== ========= ================================
+
+With sixteen tiles the macro has 16 x 20 + 46 = 366 chains, numbered as the Interface chapter gives.
+The first estimate of about 3,600 tile flops proved low: the first synthesis of the tile gave about
+5,000 registers and the top about 11,700, most of them in the candidate FIFOs, so the chain counts
+were raised from 14 and 32 to 20 and 44 before any layout was made.
+
+Threshold voltages
+------------------
+
+LVT is the default and is not limited. It also gives the flops and the clock buffers. SLVT may take
+at most 25% of the cells at each level, and it is kept for the paths that need it most: the dx.dv
+product that feeds the changeover derivative and then every jerk component, the normalizers and
+the 16-bit significand multipliers.
