@@ -95,8 +95,8 @@ the macro comes on top, and the chip's budget must allow for it. Each SRAM is co
 Scan
 ----
 
-``scan_in`` and ``scan_out`` carry 366 chains of at most 300 flops each, numbered as the Interface
-chapter gives: 20 for each tile, 44 for the top's ``clk_core`` flops and 2 for its ``clk_reg`` flops.
+``scan_in`` and ``scan_out`` carry 302 chains of at most 300 flops each, numbered as the Interface
+chapter gives: 16 for each tile, 44 for the top's ``clk_core`` flops and 2 for its ``clk_reg`` flops.
 In shift mode both clocks run at 100 MHz, ``scan_en`` is 1 and both resets are held inactive. The
 tester may take 2,000 ps of the shift cycle on each side of the scan ports. ``scan_en`` must be 0 in
 functional mode, where the scan ports keep only a nominal 100 ps outside the macro.

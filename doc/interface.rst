@@ -35,8 +35,8 @@ Port                  Dir   Width    Function
 ``reg_ack``           out   1        registered output
 ``reg_rdata``         out   32       registered output, valid while ``reg_ack`` is 1
 ``scan_en``           in    1        scan shift enable, 0 in functional mode
-``scan_in``           in    366      chain inputs, see Scan
-``scan_out``          out   366      chain outputs
+``scan_in``           in    302      chain inputs, see Scan
+``scan_out``          out   302      chain outputs
 ===================== ===== ======== ============================================================
 
 Both streams follow AXI4-Stream: a beat moves in a cycle where ``tvalid`` and ``tready`` are both 1,
@@ -69,8 +69,8 @@ Port                  Dir   Width    Function
 ``drain_addr``        in    5        accumulator select: [4:3] slot, [2] 0 force 1 jerk, [1:0] component
 ``drain_data``        out   64       accumulator word, two cycles after ``drain_addr``
 ``scan_en``           in    1
-``scan_in``           in    20       chain inputs
-``scan_out``          out   20       chain outputs
+``scan_in``           in    16       chain inputs
+``scan_out``          out   16       chain outputs
 ===================== ===== ======== ============================================================
 
 Records
@@ -266,7 +266,7 @@ snapshot has arrived, at most about 12 ``clk_reg`` cycles later.
 Scan
 ----
 
-``scan_in`` and ``scan_out`` hold 366 chains. Bits 20t to 20t + 19 are the chains of tile t, bits 320
-to 363 the top's ``clk_core`` chains and bits 364 and 365 its ``clk_reg`` chains. Each chain holds at
+``scan_in`` and ``scan_out`` hold 302 chains. Bits 16t to 16t + 15 are the chains of tile t, bits 256
+to 299 the top's ``clk_core`` chains and bits 300 and 301 its ``clk_reg`` chains. Each chain holds at
 most 300 flops of one level and one clock domain. In shift mode both clocks run at 100 MHz with
 ``scan_en`` at 1, and the resets are held inactive.

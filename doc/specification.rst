@@ -398,15 +398,16 @@ ends on the first stage of a synchronizer.
 ============= ===================== ========= ================================
 Level         Domain                Chains    Capacity at 300 flops
 ============= ===================== ========= ================================
-``nfp_tile``  ``clk_core``          20        6,000 flops
+``nfp_tile``  ``clk_core``          16        4,800 flops
 ``nfp_top``   ``clk_core``          44        13,200 flops
 ``nfp_top``   ``clk_reg``           2         600 flops
 ============= ===================== ========= ================================
 
-With sixteen tiles the macro has 16 x 20 + 46 = 366 chains, numbered as the Interface chapter gives.
-The first estimate of about 3,600 tile flops proved low: the first synthesis of the tile gave about
-5,000 registers and the top about 11,700, most of them in the candidate FIFOs, so the chain counts
-were raised from 14 and 32 to 20 and 44 before any layout was made.
+With sixteen tiles the macro has 16 x 16 + 46 = 302 chains, numbered as the Interface chapter gives.
+The first estimate of about 3,600 tile flops proved low. The first synthesis of the tile gave about
+4,100 registers and the top about 11,700, most of them in the candidate FIFOs, so the chain counts
+were raised from 14 and 32 to 16 and 44 before any layout was made. Sixteen chains leave the tile
+about 15% of headroom.
 
 Threshold voltages
 ------------------

@@ -23,7 +23,7 @@ package nfp_pkg;
   localparam int DRAIN_ADDR_BITS = 5;
 
   // scan chains
-  localparam int SCAN_TILE_CHAINS = 20;
+  localparam int SCAN_TILE_CHAINS = 16;
   localparam int SCAN_TOP_CORE_CHAINS = 44;
   localparam int SCAN_TOP_REG_CHAINS = 2;
   localparam int SCAN_TOP_CHAINS = SCAN_TOP_CORE_CHAINS + SCAN_TOP_REG_CHAINS;
