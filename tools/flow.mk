@@ -1,0 +1,122 @@
+# Tool invocations of the build: gatesyn synthesizes, laypnr runs the stock flow's steps,
+# openroad draws the pictures (laypnr draws none).
+
+GATESYN := gatesyn
+EQCHECK := eqcheck
+LAYPNR := /usr/local/bin/laypnr
+OPENROAD := openroad
+
+# one stock-flow call for a level and a stage folder
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
+  FLOW_HOME=$(FLOW_HOME) \
+  OPENROAD_EXE=$(LAYPNR) \
+  NUM_CORES=$(THREADS) \
+  WORK_HOME=$(abspath $(BUILD)/$(1)) \
+  RESULTS_DIR=$(abspath $(BUILD)/$(1)/$(2)) \
+  LOG_DIR=$(abspath $(BUILD)/$(1)/$(2)/logs) \
+  REPORTS_DIR=$(abspath $(BUILD)/$(1)/$(2)/reports) \
+  OBJECTS_DIR=$(abspath $(BUILD)/$(1)/objects) \
+  SDC_FILE=$(abspath $(BUILD)/$(1)/$(2)/1_2_yosys.sdc) \
+  SYNTH_NETLIST_FILES=$(abspath $(BUILD)/$(1)/synth/$(1).v) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+# views for pictures
+PICTURE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+# records of earlier stages that the reports read, where the level has them
+carry = for file in $(3); do if test -f $$(@D)/../$(1)/$$$$file; then cp $$(@D)/../$(1)/$$$$file $(2)/; fi; done
+
+define level_rules
+# synthesis
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/stamps/synth.sha
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	DESIGN_NAME=$(1) RESULTS_DIR=$$(abspath $$(@D)) NUM_CORES=$(THREADS) \
+	  DONT_USE_CELLS='$(DONT_USE)' \
+	  LIB_FILES='$(SLOW_LIBS) $(if $(filter nfp_top,$(1)),$(SRAM_LIB) $(abspath $(TILE_VIEWS)/nfp_tile.lib))' \
+	  SYNTH_BLACKBOXES='$(if $(filter nfp_top,$(1)),nfp_tile)' \
+	  VERILOG_FILES='$(abspath $(RTL))' \
+	  SDC_DIR=/opt/signoff SDC_FILE=$(abspath $(call sdc,$(1))) \
+	  $(GATESYN) --run-record $$(abspath $$(@D))/run.json tools/synth.tcl > $$(@D)/synth.log 2>&1 \
+	  || { tail -20 $$(@D)/synth.log; exit 1; }
+	grep -E "FLOW-04[0-2]|PROOF-001" $$(@D)/synth.log
+
+# floorplan: netlist into the database, floorplan, pins, scan swap, macros, taps, grid, bit slices
+$(BUILD)/$(1)/floorplan/2_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan.sha
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/synth/$(1).v $$(@D)/1_2_yosys.v
+	echo "source $(abspath $(call sdc,$(1)))" > $$(@D)/1_2_yosys.sdc
+	$$(call orfs,$(1),floorplan) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro \
+	  do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+# global placement: a first placement, scan stitching, timing-driven placement
+$(BUILD)/$(1)/global_place/3_3_place_gp.odb: $(BUILD)/$(1)/stamps/global_place.sha
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/floorplan/2_floorplan.odb $(BUILD)/$(1)/floorplan/2_floorplan.sdc $$(@D)/
+	$(call carry,floorplan,$$(@D),bit_slices.txt)
+	$$(call orfs,$(1),global_place) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# repair and detailed placement
+$(BUILD)/$(1)/place/3_place.odb: $(BUILD)/$(1)/stamps/place.sha
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/global_place/3_3_place_gp.odb $(BUILD)/$(1)/floorplan/2_floorplan.sdc $$(@D)/
+	$(call carry,global_place,$$(@D),bit_slices.txt scan_chains.txt)
+	$$(call orfs,$(1),place) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# placed design as DEF, for the early sign-off run and for pictures
+$(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/place/3_place.odb flow/common/write_def.tcl
+	DATABASE=$$(abspath $$<) DEF=$$(abspath $$@) $(LAYPNR) -exit -no_init $(abspath flow/common/write_def.tcl) \
+	  > $$(@D)/write_def.log 2>&1 || { tail $$(@D)/write_def.log; exit 1; }
+
+$(BUILD)/$(1)/global_place/$(1).def: $(BUILD)/$(1)/global_place/3_3_place_gp.odb flow/common/write_def.tcl
+	DATABASE=$$(abspath $$<) DEF=$$(abspath $$@) $(LAYPNR) -exit -no_init $(abspath flow/common/write_def.tcl) \
+	  > $$(@D)/write_def.log 2>&1 || { tail $$(@D)/write_def.log; exit 1; }
+
+# layout picture
+runs/$(1)_placed.png: $(BUILD)/$(1)/place/$(1).def flow/common/picture.tcl
+	cd $(BUILD)/$(1)/place && QT_QPA_PLATFORM=offscreen LEVEL=$(1) PICTURE=$$(abspath $$@) \
+	  LEF_FILES='$(PICTURE_LEFS) $(if $(filter nfp_top,$(1)),$(abspath $(TILE_VIEWS)/nfp_tile.lef))' \
+	  $(OPENROAD) -exit -no_init $(abspath flow/common/picture.tcl) > picture.log 2>&1 \
+	  || { tail picture.log; exit 1; }
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# tile views for the top
+$(TILE_VIEW_FILES) &: $(BUILD)/nfp_tile/stamps/abstract.sha
+	rm -rf $(TILE_VIEWS) && mkdir -p $(TILE_VIEWS)
+	cp $(BUILD)/nfp_tile/place/3_place.odb $(BUILD)/nfp_tile/place/3_place.sdc $(TILE_VIEWS)/
+	$(call orfs,nfp_tile,abstract) ABSTRACT_SOURCE=3_place do-generate_abstract
+	mv $(TILE_VIEWS)/nfp_tile_typ.lib $(TILE_VIEWS)/nfp_tile.lib
+
+# Equivalence of the tile's last netlist in CI (after global placement) and the RTL. eqcheck refuses
+# inputs in its working folder and paths through links, so it runs in the real folder with the
+# inputs one folder below. Scan is held off and the scan outputs are left out on both sides.
+EQ_DIR = $(realpath $(BUILD))/nfp_tile/eqcheck
+EQ_LIBS = $(SLOW_LIBS)
+
+.PHONY: eqcheck-nfp_tile
+eqcheck-nfp_tile: $(BUILD)/nfp_tile/global_place/3_3_place_gp.odb
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	cp -r $(BUILD)/nfp_tile/synth/hints $(EQ_DIR)/in/hints
+	DATABASE=$(abspath $(BUILD)/nfp_tile/global_place/3_3_place_gp.odb) NETLIST=$(EQ_DIR)/in/net.v \
+	  $(LAYPNR) -exit -no_init $(abspath flow/common/write_netlist.tcl) > $(EQ_DIR)/write_netlist.log 2>&1
+	$(GATESYN) ref --top nfp_tile $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(abspath $(RTL)) > $(EQ_DIR)/ref.log 2>&1
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: nfp_tile" \
+	  "verilog_design2_top: nfp_tile" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(EQ_LIBS))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk_core']" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/hints']" \
+	  "report_json: report.json" \
+	  "budget_wall_s: 900" > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
