@@ -58,16 +58,16 @@ set_output_delay {*}$register_outside -max 2000 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$register_outside -min 0 [get_ports {reg_ack reg_rdata*}]
 
 # scan chains
-# Chains 256 and 257 hold the clk_reg flops, the rest the clk_core flops. The chains carry data
+# Chains 300 and 301 hold the clk_reg flops, the rest the clk_core flops. The chains carry data
 # only in shift mode, so the functional budget outside is a nominal 100 ps.
 set core_chain_inputs {}
 set core_chain_outputs {}
-for {set chain 0} {$chain < 256} {incr chain} {
+for {set chain 0} {$chain < 300} {incr chain} {
     lappend core_chain_inputs [get_ports "scan_in\[$chain\]"]
     lappend core_chain_outputs [get_ports "scan_out\[$chain\]"]
 }
-set register_chain_inputs [get_ports {scan_in[256] scan_in[257]}]
-set register_chain_outputs [get_ports {scan_out[256] scan_out[257]}]
+set register_chain_inputs [get_ports {scan_in[300] scan_in[301]}]
+set register_chain_outputs [get_ports {scan_out[300] scan_out[301]}]
 set_input_delay {*}$core_outside -max 100 $core_chain_inputs
 set_input_delay {*}$core_outside -min 0 $core_chain_inputs
 set_output_delay {*}$core_outside -max 100 $core_chain_outputs

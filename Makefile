@@ -1,0 +1,108 @@
+# Elche-NFP: synthesis and layout of the tile and the top
+
+BUILD := build
+comma := ,
+empty :=
+space := $(empty) $(empty)
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+.PHONY: all
+all: place-nfp_tile place-nfp_top
+
+# sources, packages first
+PACKAGES := rtl/nfp_pkg.sv rtl/nfp_kernel_pkg.sv
+RTL := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
+
+# Constraints: the flow reads flow.sdc of its level, which may source the mode files beside it.
+# Until that exists a temporary file in build/flow stands in.
+sdc = $(or $(wildcard constraints/$(1)/flow.sdc),$(BUILD)/flow/$(1).sdc)
+sdc_inputs = $(or $(wildcard constraints/$(1)/*.sdc),$(BUILD)/flow/$(1).sdc)
+
+# slow corner libraries, LVT ahead of SLVT
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+CELL_GROUPS := AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz \
+  OA_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz
+SLOW_LIBS := $(foreach vt,LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(CELL_GROUPS))))
+SRAM_LIB := $(LIB_DIR)/fakeram_256x64.lib
+
+# Cells kept out as the platform does, plus DFFHQx4, which has no scan twin. Registers and clock
+# gates stay LVT. The flow may size scan flops, so SDF* is not barred there as the platform does.
+# Layout repairs take LVT only, so the SLVT share stays near what synthesis chose, under the cap of
+# a quarter of the cells: the timing-driven placement took the tile from 10% to 24% otherwise.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
+FLOW_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL ICG*
+
+# tile views for the top, from the tile's placed database
+TILE_VIEWS := $(BUILD)/nfp_tile/abstract
+TILE_VIEW_FILES := $(TILE_VIEWS)/nfp_tile.lef $(TILE_VIEWS)/nfp_tile.lib
+
+# layout hooks of each stage
+COMMON := flow/common
+FLOORPLAN_HOOKS = flow/$(1)/config.mk flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl flow/$(1)/pdn.tcl \
+  $(COMMON)/scan_swap.tcl $(wildcard flow/$(1)/bit_slices.tcl flow/$(1)/macros.tcl flow/$(1)/geometry.tcl)
+GLOBAL_PLACE_HOOKS = flow/$(1)/config.mk $(COMMON)/scan_stitch.tcl $(COMMON)/place_settings.tcl \
+  $(COMMON)/reports.tcl $(COMMON)/global_place_reports.tcl
+PLACE_HOOKS = flow/$(1)/config.mk $(COMMON)/reports.tcl \
+  $(COMMON)/detail_place_reports.tcl
+
+# Stamps hold the hashes of a stage's inputs and are rewritten only when one of them changes, so
+# a stage runs again for new content, never for a new date alone.
+.PHONY: FORCE
+FORCE:
+
+# $(call stamp,level,stage,input files,settings)
+define stamp
+$(BUILD)/$(1)/stamps/$(2).sha: FORCE $(3)
+	@mkdir -p $$(@D)
+	@{ sha256sum $(3); echo '$(4)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) $(2): inputs changed"; fi
+endef
+
+SYNTH_INPUTS_nfp_tile = $(RTL) $(call sdc_inputs,nfp_tile) tools/synth.tcl
+SYNTH_INPUTS_nfp_top = $(RTL) $(call sdc_inputs,nfp_top) tools/synth.tcl $(TILE_VIEWS)/nfp_tile.lib $(SRAM_LIB)
+FLOORPLAN_INPUTS_nfp_tile = $(BUILD)/nfp_tile/synth/nfp_tile.v $(call sdc_inputs,nfp_tile) \
+  $(call FLOORPLAN_HOOKS,nfp_tile)
+FLOORPLAN_INPUTS_nfp_top = $(BUILD)/nfp_top/synth/nfp_top.v $(call sdc_inputs,nfp_top) \
+  $(call FLOORPLAN_HOOKS,nfp_top) $(TILE_VIEW_FILES)
+
+LEVELS := nfp_tile nfp_top
+$(foreach level,$(LEVELS),$(eval $(call stamp,$(level),synth,$(SYNTH_INPUTS_$(level)) tools/flow.mk,\
+  $(DONT_USE) $(SLOW_LIBS))))
+$(foreach level,$(LEVELS),$(eval $(call stamp,$(level),floorplan,$(FLOORPLAN_INPUTS_$(level)) tools/flow.mk,\
+  $(FLOW_DONT_USE))))
+$(foreach level,$(LEVELS),$(eval $(call stamp,$(level),global_place,\
+  $(BUILD)/$(level)/floorplan/2_floorplan.odb $(call GLOBAL_PLACE_HOOKS,$(level)) tools/flow.mk,$(FLOW_DONT_USE))))
+$(foreach level,$(LEVELS),$(eval $(call stamp,$(level),place,\
+  $(BUILD)/$(level)/global_place/3_3_place_gp.odb $(call PLACE_HOOKS,$(level)) tools/flow.mk,$(FLOW_DONT_USE))))
+$(eval $(call stamp,nfp_tile,abstract,$(BUILD)/nfp_tile/place/3_place.odb tools/flow.mk))
+
+include tools/flow.mk
+
+# stage targets of each level
+.PHONY: $(foreach stage,synth floorplan global_place place def picture,$(addprefix $(stage)-,$(LEVELS)))
+$(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth/$(level).v))
+$(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/floorplan/2_floorplan.odb))
+$(foreach level,$(LEVELS),$(eval global_place-$(level): $(BUILD)/$(level)/global_place/3_3_place_gp.odb))
+$(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/place/3_place.odb))
+$(foreach level,$(LEVELS),$(eval def-$(level): $(BUILD)/$(level)/place/$(level).def))
+$(foreach level,$(LEVELS),$(eval picture-$(level): runs/$(level)_placed.png))
+
+.PHONY: abstract-nfp_tile pictures
+abstract-nfp_tile: $(TILE_VIEW_FILES)
+pictures: picture-nfp_tile picture-nfp_top
+
+# CI: the tile through global placement, held to its reports, and its DEF for the early sign-off run
+.PHONY: ci-place
+ci-place: $(BUILD)/nfp_tile/global_place/3_3_place_gp.odb $(BUILD)/nfp_tile/global_place/nfp_tile.def
+	tclsh flow/common/check_reports.tcl $(BUILD)/nfp_tile global_place
+
+.PHONY: check-place
+check-place: $(BUILD)/nfp_tile/place/3_place.odb $(BUILD)/nfp_top/place/3_place.odb
+	tclsh flow/common/check_reports.tcl $(BUILD)/nfp_tile place
+	tclsh flow/common/check_reports.tcl $(BUILD)/nfp_top place
+
+.PHONY: clean-layout
+clean-layout:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

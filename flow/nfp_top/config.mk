@@ -1,0 +1,48 @@
+# Neighbor force macro: spine logic, four list SRAMs and sixteen tiles
+export DESIGN_NAME = nfp_top
+export DESIGN_NICKNAME = nfp_top
+export PLATFORM = asap7
+
+export LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export COMMON_DIR := $(abspath $(LEVEL_DIR)/../common)
+TILE_VIEWS := $(abspath $(LEVEL_DIR)/../../build/nfp_tile/abstract)
+
+# slow corner, LVT ahead of SLVT
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+
+# macros: the tile's views from its own flow, and the list SRAM
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TILE_VIEWS)/nfp_tile.lef
+export ADDITIONAL_LIBS = $(LIB_DIR)/fakeram_256x64.lib $(TILE_VIEWS)/nfp_tile.lib
+
+# floorplan: a 2:1 die from the tile's size, 12 um channels, 32 um end zones
+export TILE_CHANNEL = 12
+export END_ZONE = 32
+export CORE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# layers: signals M2 to M7, M6 and M7 over the tiles, power on M8 and M9
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_report.tcl
+
+# placement
+export PLACE_DENSITY = 0.65
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = clk_core * clk_reg 2
+export SCAN_MAX_FLOPS = 300
+export PRE_GLOBAL_PLACE_TCL = $(COMMON_DIR)/place_settings.tcl
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/global_place_reports.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/detail_place_reports.tcl

@@ -1,0 +1,3 @@
+# Resistance of M8 and M9, which the platform leaves out and the grid analysis needs
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
