@@ -27,6 +27,10 @@ CELL_GROUPS := AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz \
 SLOW_LIBS := $(foreach vt,LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(CELL_GROUPS))))
 SRAM_LIB := $(LIB_DIR)/fakeram_256x64.lib
 
+# typical and fast corners, for the tile's views
+TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
+FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
+
 # Cells kept out as the platform does, plus DFFHQx4, which has no scan twin. Registers and clock
 # gates stay LVT. The flow may size scan flops, so SDF* is not barred there as the platform does.
 # Layout repairs take LVT only, so the SLVT share stays near what synthesis chose, under the cap of
@@ -34,9 +38,10 @@ SRAM_LIB := $(LIB_DIR)/fakeram_256x64.lib
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
 FLOW_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL ICG*
 
-# tile views for the top, from the tile's placed database
-TILE_VIEWS := $(BUILD)/nfp_tile/abstract
-TILE_VIEW_FILES := $(TILE_VIEWS)/nfp_tile.lef $(TILE_VIEWS)/nfp_tile.lib
+# tile views for the top, from the routed tile: abstract, and timing at each corner
+TILE_VIEWS := $(BUILD)/nfp_tile/views
+TILE_VIEW_FILES := $(TILE_VIEWS)/nfp_tile.lef $(TILE_VIEWS)/nfp_tile_ss.lib $(TILE_VIEWS)/nfp_tile_tt.lib \
+  $(TILE_VIEWS)/nfp_tile_ff.lib
 
 # layout hooks of each stage
 COMMON := flow/common
@@ -46,6 +51,13 @@ GLOBAL_PLACE_HOOKS = flow/$(1)/config.mk $(COMMON)/scan_stitch.tcl $(COMMON)/pla
   $(COMMON)/reports.tcl $(COMMON)/global_place_reports.tcl
 PLACE_HOOKS = flow/$(1)/config.mk $(COMMON)/reports.tcl \
   $(COMMON)/detail_place_reports.tcl
+CTS_HOOKS = flow/$(1)/config.mk $(wildcard flow/$(1)/clock_tree.tcl) $(COMMON)/post_cts.tcl \
+  $(COMMON)/constraints_after_tree.tcl $(COMMON)/reports.tcl
+GLOBAL_ROUTE_HOOKS = flow/$(1)/config.mk $(COMMON)/constraints_after_tree.tcl $(COMMON)/reports.tcl \
+  $(COMMON)/global_route_reports.tcl
+ROUTE_HOOKS = flow/$(1)/config.mk $(COMMON)/reports.tcl $(COMMON)/detail_route_reports.tcl
+FINAL_HOOKS = flow/$(1)/config.mk $(COMMON)/constraints_after_tree.tcl $(COMMON)/reports.tcl \
+  $(COMMON)/final_reports.tcl $(wildcard flow/$(1)/final_report.tcl)
 
 # Stamps hold the hashes of a stage's inputs and are rewritten only when one of them changes, so
 # a stage runs again for new content, never for a new date alone.
@@ -61,7 +73,7 @@ $(BUILD)/$(1)/stamps/$(2).sha: FORCE $(3)
 endef
 
 SYNTH_INPUTS_nfp_tile = $(RTL) $(call sdc_inputs,nfp_tile) tools/synth.tcl
-SYNTH_INPUTS_nfp_top = $(RTL) $(call sdc_inputs,nfp_top) tools/synth.tcl $(TILE_VIEWS)/nfp_tile.lib $(SRAM_LIB)
+SYNTH_INPUTS_nfp_top = $(RTL) $(call sdc_inputs,nfp_top) tools/synth.tcl $(TILE_VIEWS)/nfp_tile_ss.lib $(SRAM_LIB)
 FLOORPLAN_INPUTS_nfp_tile = $(BUILD)/nfp_tile/synth/nfp_tile.v $(call sdc_inputs,nfp_tile) \
   $(call FLOORPLAN_HOOKS,nfp_tile)
 FLOORPLAN_INPUTS_nfp_top = $(BUILD)/nfp_top/synth/nfp_top.v $(call sdc_inputs,nfp_top) \
@@ -76,22 +88,40 @@ $(foreach level,$(LEVELS),$(eval $(call stamp,$(level),global_place,\
   $(BUILD)/$(level)/floorplan/2_floorplan.odb $(call GLOBAL_PLACE_HOOKS,$(level)) tools/flow.mk,$(FLOW_DONT_USE))))
 $(foreach level,$(LEVELS),$(eval $(call stamp,$(level),place,\
   $(BUILD)/$(level)/global_place/3_3_place_gp.odb $(call PLACE_HOOKS,$(level)) tools/flow.mk,$(FLOW_DONT_USE))))
-$(eval $(call stamp,nfp_tile,abstract,$(BUILD)/nfp_tile/place/3_place.odb tools/flow.mk))
+$(foreach level,$(LEVELS),$(eval $(call stamp,$(level),cts,\
+  $(BUILD)/$(level)/place/3_place.odb $(call sdc_inputs,$(level)) $(call CTS_HOOKS,$(level)) tools/flow.mk,\
+  $(FLOW_DONT_USE))))
+$(foreach level,$(LEVELS),$(eval $(call stamp,$(level),global_route,\
+  $(BUILD)/$(level)/cts/4_cts.odb $(call sdc_inputs,$(level)) $(call GLOBAL_ROUTE_HOOKS,$(level)) tools/flow.mk,\
+  $(FLOW_DONT_USE))))
+$(foreach level,$(LEVELS),$(eval $(call stamp,$(level),route,\
+  $(BUILD)/$(level)/global_route/5_1_grt.odb $(call ROUTE_HOOKS,$(level)) tools/flow.mk,$(FLOW_DONT_USE))))
+$(foreach level,$(LEVELS),$(eval $(call stamp,$(level),final,\
+  $(BUILD)/$(level)/route/5_route.odb $(call sdc_inputs,$(level)) $(call FINAL_HOOKS,$(level)) tools/flow.mk,\
+  $(FLOW_DONT_USE))))
+$(eval $(call stamp,nfp_tile,views,$(BUILD)/nfp_tile/final/nfp_tile.gds $(call sdc_inputs,nfp_tile) \
+  flow/common/views.tcl tools/flow.mk,$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS)))
 
 include tools/flow.mk
 
 # stage targets of each level
-.PHONY: $(foreach stage,synth floorplan global_place place def picture,$(addprefix $(stage)-,$(LEVELS)))
+.PHONY: $(foreach stage,synth floorplan global_place place def picture cts global_route route final \
+  routed_picture,$(addprefix $(stage)-,$(LEVELS)))
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth/$(level).v))
 $(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/floorplan/2_floorplan.odb))
 $(foreach level,$(LEVELS),$(eval global_place-$(level): $(BUILD)/$(level)/global_place/3_3_place_gp.odb))
 $(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/place/3_place.odb))
 $(foreach level,$(LEVELS),$(eval def-$(level): $(BUILD)/$(level)/place/$(level).def))
 $(foreach level,$(LEVELS),$(eval picture-$(level): runs/$(level)_placed.png))
+$(foreach level,$(LEVELS),$(eval cts-$(level): $(BUILD)/$(level)/cts/4_cts.odb))
+$(foreach level,$(LEVELS),$(eval global_route-$(level): $(BUILD)/$(level)/global_route/5_1_grt.odb))
+$(foreach level,$(LEVELS),$(eval route-$(level): $(BUILD)/$(level)/route/5_route.odb))
+$(foreach level,$(LEVELS),$(eval final-$(level): $(BUILD)/$(level)/final/$(level).gds))
+$(foreach level,$(LEVELS),$(eval routed_picture-$(level): runs/$(level)_routed.png))
 
-.PHONY: abstract-nfp_tile pictures
-abstract-nfp_tile: $(TILE_VIEW_FILES)
-pictures: picture-nfp_tile picture-nfp_top
+.PHONY: views-nfp_tile pictures
+views-nfp_tile: $(TILE_VIEW_FILES)
+pictures: picture-nfp_tile picture-nfp_top routed_picture-nfp_tile routed_picture-nfp_top
 
 # CI: the tile through global placement, held to its reports, and its DEF for the early sign-off run
 .PHONY: ci-place
@@ -106,3 +136,6 @@ check-place: $(BUILD)/nfp_tile/place/3_place.odb $(BUILD)/nfp_top/place/3_place.
 .PHONY: clean-layout
 clean-layout:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+# continuous integration
+include ci.mk

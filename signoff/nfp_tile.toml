@@ -1,0 +1,87 @@
+# Sign-off of the tile: the limits, then what follows the implementation
+include = "signoff/nfp_tile.limits.toml"
+design = "designs/nfp_tile.json"
+
+[files]
+synth = "build/nfp_tile/synth/nfp_tile.v"
+def = "build/nfp_tile/final/nfp_tile.def"
+gds = "build/nfp_tile/final/nfp_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nfp_tile/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nfp_tile/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in scan flops after the floorplan and stitches the chains after placement"
+
+# port budgets, derived in the specification's tile port budget section
+[[timing.port]]
+name = "clk_core"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "clk_en"
+input_ns = [0.020, 0.400]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "jb_*"
+input_ns = [0.020, 0.200]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "drain_addr"
+input_ns = [0.020, 0.200]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_core_n"
+input_ns = [0.020, 0.200]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "cand_*"
+output_ns = [0.0, 0.200]
+load_ff = 17
+
+[[timing.port]]
+name = "drain_data"
+output_ns = [0.0, 0.200]
+load_ff = 17
+
+# Scan ports carry data only in shift mode. Their functional budget is the top's nominal 100 ps plus
+# the top's wire from the die edge, and in shift mode the top's 2.0 ns plus that wire.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.35]
+load_ff = 17
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.25]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.25]
+load_ff = 17
+
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx2_ASAP7_75t_L"
