@@ -71,12 +71,13 @@
       "+test=clustered",
       "+test=protocol",
       "+test=registers +seed=3",
-      "+test=reset_core +seed=4",
-      "+test=reset_reg +seed=5",
-      "+test=reset_both +seed=6",
+      "+test=reset_core +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=reset_reg +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_both +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=crossing_core +seed=7",
       "+test=crossing_reg +seed=8"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/nfp_model.py",
