@@ -3,6 +3,7 @@
   "files": [
     "rtl/nfp_pkg.sv",
     "rtl/nfp_kernel_pkg.sv",
+    "rtl/nfp_kernel_rom.sv",
     "rtl/nfp_fp_add.sv",
     "rtl/nfp_fp_from_integer.sv",
     "rtl/nfp_fp_multiply.sv",

@@ -106,5 +106,5 @@ an integer in units of 2^-20. Then
 each rounded once from the exact product.
 
 The coefficients are fitted by the model's generator (``model/gen_tables.py``), which writes them into
-``rtl/nfp_kernel_pkg.sv``. The fit and the kernel's error against double precision are reported in the
+``rtl/nfp_kernel_pkg.sv`` (widths) and ``rtl/nfp_kernel_rom.sv`` (a case table). The fit and the kernel's error against double precision are reported in the
 specification's kernel section.

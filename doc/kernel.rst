@@ -3,7 +3,7 @@ Kernel
 
 The scalar unit gives g0 and g1 from s through four tables of 64 quadratic segments each (P0, P1,
 W and H), read as the arithmetic chapter defines them. We fit the coefficients with
-``python3 model/gen_tables.py``, which writes ``rtl/nfp_kernel_pkg.sv`` for the RTL and
+``python3 model/gen_tables.py``, which writes ``rtl/nfp_kernel_pkg.sv`` and ``rtl/nfp_kernel_rom.sv`` for the RTL and
 ``model/kernel_tables.py`` for the reference model. Both are generated files and are never edited by
 hand. The fit uses only double-precision additions, multiplications, divisions and square roots
 and its own elimination, so it gives the same coefficients on every machine.

@@ -300,16 +300,23 @@ def test_tables():
     with open(os.path.join(ROOT, "rtl", "nfp_kernel_pkg.sv")) as handle:
         text = handle.read()
     check(text == gen_tables.package_text(fitted), "rtl/nfp_kernel_pkg.sv differs from the generator's output")
-    for table in gen_tables.TABLES:
-        for index, name in enumerate(gen_tables.COEFFICIENTS):
-            match = re.search(r"%s_%s \[64\] = '\{(.*?)\};" % (table, name), text, re.S)
-            check(match is not None, "package has no array %s_%s" % (table, name))
-            if match is None:
-                continue
-            values = [int(item.replace("'sd", " ").split()[-1]) * (-1 if item.strip().startswith("-") else 1)
-                      for item in match.group(1).split(",")]
-            check(values == [row[index] for row in model.TABLES[table]],
-                  "package array %s_%s does not match the model's table" % (table, name))
+    with open(os.path.join(ROOT, "rtl", "nfp_kernel_rom.sv")) as handle:
+        rom = handle.read()
+    check(rom == gen_tables.rom_text(fitted), "rtl/nfp_kernel_rom.sv differs from the generator's output")
+
+    # read the ROM's case items back: P0 and W at g1 = 0, P1 and H at g1 = 1
+    entries = {}
+    for prefix, block in re.findall(r"case \(\{g1, (\w)_segment\}\)(.*?)endcase", rom, re.S):
+        for item, body in re.findall(r"7'd(\d+): begin(.*?)end", block, re.S):
+            values = {}
+            for name, sign, number in re.findall(r"\w_(c\d) = (-?)\d+'sd(\d+);", body):
+                values[name] = -int(number) if sign else int(number)
+            entries[(prefix, int(item))] = (values.get("c0"), values.get("c1"), values.get("c2"))
+    for prefix, g0_table, g1_table in (("p", "P0", "P1"), ("w", "W", "H")):
+        for g1, table in ((0, g0_table), (1, g1_table)):
+            read = [entries.get((prefix, g1 * 64 + segment)) for segment in range(64)]
+            check(read == [tuple(row) for row in model.TABLES[table]],
+                  "ROM entries of table %s do not match the model's table" % table)
 
 
 # top level

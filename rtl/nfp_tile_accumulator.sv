@@ -26,8 +26,8 @@ module nfp_tile_accumulator (
   logic                           force_carry;
   logic [63:0]                    jerk_addend;
   logic                           jerk_carry;
-  logic [63:0]                    force_q [I_SLOTS][3];
-  logic [63:0]                    jerk_q [I_SLOTS][3];
+  logic [I_SLOTS-1:0][2:0][63:0]  force_q;
+  logic [I_SLOTS-1:0][2:0][63:0]  jerk_q;
   logic [63:0]                    force_current;
   logic [63:0]                    jerk_current;
   logic [63:0]                    force_sum;

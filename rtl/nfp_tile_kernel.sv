@@ -65,6 +65,12 @@ module nfp_tile_kernel (
   logic [15:0]                      sfix;
   logic [5:0]                       w_segment;
 
+  logic signed [KERNEL_C0_BITS-1:0] rom_p_c0;
+  logic signed [KERNEL_C1_BITS-1:0] rom_p_c1;
+  logic signed [KERNEL_C2_BITS-1:0] rom_p_c2;
+  logic signed [KERNEL_C0_BITS-1:0] rom_w_c0;
+  logic signed [KERNEL_C1_BITS-1:0] rom_w_c1;
+  logic signed [KERNEL_C2_BITS-1:0] rom_w_c2;
   logic signed [P_C0_BITS-1:0]      p_c0_q;
   logic signed [P_C1_BITS-1:0]      p_c1_q;
   logic signed [P_C2_BITS-1:0]      p_c2_q;
@@ -130,22 +136,25 @@ module nfp_tile_kernel (
   assign w_segment = sfix[15:10];
 
   // table read, P1 and H for g1, then P0 and W for g0
+  nfp_kernel_rom u_rom (
+    .g1(start[0]),
+    .p_segment(p_segment),
+    .w_segment(w_segment),
+    .p_c0(rom_p_c0),
+    .p_c1(rom_p_c1),
+    .p_c2(rom_p_c2),
+    .w_c0(rom_w_c0),
+    .w_c1(rom_w_c1),
+    .w_c2(rom_w_c2)
+  );
+
   always_ff @(posedge stage_clk[0]) begin
-    if (start[0]) begin
-      p_c0_q <= P1_C0[p_segment];
-      p_c1_q <= P1_C1[p_segment];
-      p_c2_q <= P1_C2[p_segment];
-      w_c0_q <= H_C0[w_segment];
-      w_c1_q <= H_C1[w_segment];
-      w_c2_q <= H_C2[w_segment];
-    end else begin
-      p_c0_q <= P0_C0[p_segment];
-      p_c1_q <= P0_C1[p_segment];
-      p_c2_q <= P0_C2[p_segment];
-      w_c0_q <= W_C0[w_segment];
-      w_c1_q <= W_C1[w_segment];
-      w_c2_q <= W_C2[w_segment];
-    end
+    p_c0_q <= rom_p_c0[P_C0_BITS-1:0];
+    p_c1_q <= rom_p_c1[P_C1_BITS-1:0];
+    p_c2_q <= rom_p_c2[P_C2_BITS-1:0];
+    w_c0_q <= rom_w_c0[W_C0_MAX-1:0];
+    w_c1_q <= rom_w_c1[W_C1_MAX-1:0];
+    w_c2_q <= rom_w_c2[W_C2_MAX-1:0];
     p_offset_q <= fraction[9:0];
     p_square_q <= fraction[9:0] * fraction[9:0];
     w_offset_q <= sfix[9:0];

@@ -21,8 +21,8 @@ module nfp_tile_operand_file #(
 
   logic [POINTER_BITS-1:0]  write_pointer_q;
   logic [POINTER_BITS-1:0]  read_pointer_q;
-  logic [23:0]              dxf_q [DEPTH][3];
-  logic [23:0]              dv_q [DEPTH][3];
+  logic [DEPTH-1:0][2:0][23:0] dxf_q;
+  logic [DEPTH-1:0][2:0][23:0] dv_q;
 
   // pointers
   always_ff @(posedge clk) begin

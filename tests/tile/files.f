@@ -1,5 +1,6 @@
 rtl/nfp_pkg.sv
 rtl/nfp_kernel_pkg.sv
+rtl/nfp_kernel_rom.sv
 rtl/nfp_clock_gate.sv
 rtl/nfp_fp_round.sv
 rtl/nfp_fp_multiply.sv
