@@ -1,0 +1,175 @@
+# Own checks beside sign-off; scripts and harnesses in checks/, outputs in build/checks/
+
+POPPY := poppy
+CHECKS := $(BUILD)/checks
+CHECK_THREADS ?= 4
+CHECK_TT_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
+CHECK_FF_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
+
+# Views of each level: the final netlist and its extracted parasitics once the level is routed,
+# else a netlist of the placed database with parasitics estimated from the placement. The checks
+# take what the flow has left and never start it: a hash of the source stands in for its date.
+final_ready = $(and $(wildcard $(BUILD)/$(1)/final/$(1).v),$(wildcard $(BUILD)/$(1)/final/$(1).spef))
+views_source = $(if $(call final_ready,$(1)),$(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1).spef,\
+  $(BUILD)/$(1)/place/3_place.odb)
+VIEWS = $(CHECKS)/views/$(1)/$(1).v
+
+define check_views
+$(CHECKS)/views/$(1)/source.sha: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(call views_source,$(1)) > $$@.new || { echo "FAIL no views of $(1) to check"; exit 1; }
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(CHECKS)/views/$(1)/$(1).v: $(CHECKS)/views/$(1)/source.sha checks/export_views.tcl
+	rm -f $$(@D)/*.v $$(@D)/*.spef $$(@D)/stage $$(@D)/clock_tree $$(@D)/source
+ifneq ($(call final_ready,$(1)),)
+	grep -v -E '^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* +[^ ]+ *\( *\);' $(BUILD)/$(1)/final/$(1).v > $$@.new
+	cp $(BUILD)/$(1)/final/$(1).spef $$(@D)/$(1).spef
+	echo routed > $$(@D)/stage
+	echo 1 > $$(@D)/clock_tree
+	echo "routed netlist and extracted parasitics of $(BUILD)/$(1)/final" > $$(@D)/source
+else
+	DATABASE=$(abspath $(BUILD)/$(1)/place/3_place.odb) NETLIST=$$(abspath $$@.new) SPEF=$$(abspath $$(@D)/$(1).spef) \
+	  LIB_FILES='$(CHECK_TT_LIBS) $(if $(filter nfp_top,$(1)),$(SRAM_LIB) $(call tile_lib,typical))' \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(LAYPNR) -exit -no_init checks/export_views.tcl > $$(@D)/export.log 2>&1 \
+	  || { tail $$(@D)/export.log; exit 1; }
+	echo placed > $$(@D)/stage
+	echo 0 > $$(@D)/clock_tree
+	echo "placed netlist of $(BUILD)/$(1)/place/3_place.odb, parasitics estimated from placement, no clock tree" \
+	  > $$(@D)/source
+endif
+	mv $$@.new $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call check_views,$(level))))
+
+# the tile's timing view at a corner, for the top alone
+tile_lib = $(firstword $(wildcard $(TILE_VIEWS)/nfp_tile_$(if $(filter slow,$(1)),ss,$(if $(filter fast,$(1)),ff,tt)).lib) \
+  $(wildcard $(TILE_VIEWS)/nfp_tile.lib))
+
+# functional cell models from the kit's Liberty; the clock gate has its own model
+$(CHECKS)/models/cells.v: $(CHECK_TT_LIBS)
+	mkdir -p $(@D)
+	TMPDIR=/tmp yosys -q -l $(@D)/yosys.log \
+	  -p '$(foreach lib,$(CHECK_TT_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.new'
+	mv $@.new $@
+
+CELL_MODELS := $(CHECKS)/models/cells.v tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv
+
+# SLVT share
+.PHONY: check-slvt
+check-slvt: $(call VIEWS,nfp_tile) $(call VIEWS,nfp_top)
+	python3 checks/slvt.py $(foreach level,$(LEVELS),$(level):synthesized:$(BUILD)/$(level)/synth/$(level).v \
+	  $(if $(call final_ready,$(level)),$(level):routed:$(BUILD)/$(level)/final/$(level).v,\
+	  $(level):placed:$(call VIEWS,$(level))))
+
+# scan shift through every chain, the top with each tile as its netlist
+chain_file = $(firstword $(wildcard $(BUILD)/$(1)/final/scan_chains.txt) $(BUILD)/$(1)/place/scan_chains.txt)
+SCAN_TILE_CHAINS_FILE := $(call chain_file,nfp_tile)
+SCAN_TOP_CHAINS_FILE := $(call chain_file,nfp_top)
+
+.PHONY: check-scan
+check-scan: $(CELL_MODELS) $(call VIEWS,nfp_tile) $(call VIEWS,nfp_top)
+	rm -rf $(CHECKS)/scan && mkdir -p $(CHECKS)/scan
+	python3 checks/scan.py lengths nfp_tile $(SCAN_TILE_CHAINS_FILE) - $(CHECKS)/scan/nfp_tile.hex
+	python3 checks/scan.py lengths nfp_top $(SCAN_TILE_CHAINS_FILE) $(SCAN_TOP_CHAINS_FILE) $(CHECKS)/scan/nfp_top.hex
+	status=0; \
+	timeout 1200 $(POPPY) sim --threads $(CHECK_THREADS) --timescale 1ns/1ps -nospecify --top scan_shift_tb \
+	  rtl/nfp_pkg.sv $(CELL_MODELS) $(call VIEWS,nfp_tile) checks/scan_shift_tb.sv \
+	  +lengths=$(CHECKS)/scan/nfp_tile.hex > $(CHECKS)/scan/nfp_tile.log 2>&1; \
+	python3 checks/scan.py report nfp_tile $(SCAN_TILE_CHAINS_FILE) - $(CHECKS)/scan/nfp_tile.log || status=1; \
+	timeout 1200 $(POPPY) sim --threads $(CHECK_THREADS) --timescale 1ns/1ps -nospecify --top scan_shift_tb \
+	  +define+SCAN_TOP rtl/nfp_pkg.sv $(CELL_MODELS) $(call VIEWS,nfp_tile) $(call VIEWS,nfp_top) \
+	  checks/scan_shift_tb.sv +lengths=$(CHECKS)/scan/nfp_top.hex > $(CHECKS)/scan/nfp_top.log 2>&1; \
+	python3 checks/scan.py report nfp_top $(SCAN_TILE_CHAINS_FILE) $(SCAN_TOP_CHAINS_FILE) $(CHECKS)/scan/nfp_top.log \
+	  || status=1; \
+	exit $$status
+
+# four-state reset of the RTL from all X, top and tile alone
+XPROP_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+  tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_L.sv
+
+.PHONY: check-xprop
+check-xprop:
+	rm -rf $(CHECKS)/xprop && mkdir -p $(CHECKS)/xprop
+	status=0; \
+	for level in nfp_top nfp_tile; do \
+	  timeout 600 $(POPPY) sim --threads $(CHECK_THREADS) --top xprop_$${level#nfp_}_tb $(XPROP_FILES) \
+	    checks/xprop_$${level#nfp_}_tb.sv > $(CHECKS)/xprop/$$level.log 2>&1; \
+	  python3 checks/xprop.py $$level $(CHECKS)/xprop/$$level.log $$? || status=1; \
+	done; \
+	exit $$status
+
+# Idle power: the workload run on the gate-level top with each tile as its netlist, once whole for
+# its windows and once for each window's activity, then one timing session that reads both.
+POWER_FILES = rtl/nfp_pkg.sv $(CELL_MODELS) $(call VIEWS,nfp_tile) $(call VIEWS,nfp_top) \
+  tb/nfp_tb_pkg.sv tb/nfp_tb.sv checks/power_tb.sv
+power_sim = timeout 3600 $(POPPY) sim --threads $(1) --top power_tb $(POWER_FILES) +test=workload +period_ns=1.0
+POWER_DIR := $(CHECKS)/power
+
+.PHONY: check-power
+check-power: $(CELL_MODELS) $(call VIEWS,nfp_tile) $(call VIEWS,nfp_top)
+	rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR)
+	$(call power_sim,$(CHECK_THREADS)) > $(POWER_DIR)/run.log 2>&1 || { tail $(POWER_DIR)/run.log; exit 1; }
+	windows=$$(python3 checks/power_windows.py $(POWER_DIR)/run.log) && eval "$$windows" && \
+	{ $(call power_sim,2) +vcd=$(POWER_DIR)/busy.vcd +from_ns=$$busy_from +to_ns=$$busy_to \
+	    > $(POWER_DIR)/busy.log 2>&1 & \
+	  $(call power_sim,2) +vcd=$(POWER_DIR)/idle.vcd +from_ns=$$idle_from +to_ns=$$idle_to \
+	    > $(POWER_DIR)/idle.log 2>&1 & \
+	  wait; } && \
+	python3 checks/power_windows.py $(POWER_DIR)/run.log $(POWER_DIR)/busy.log $(POWER_DIR)/idle.log && \
+	LIB_FILES='$(CHECK_TT_LIBS) $(SRAM_LIB)' \
+	  TILE_NETLIST=$(call VIEWS,nfp_tile) TILE_SPEF=$(CHECKS)/views/nfp_tile/nfp_tile.spef \
+	  TOP_NETLIST=$(call VIEWS,nfp_top) TOP_SPEF=$(CHECKS)/views/nfp_top/nfp_top.spef \
+	  SDC=constraints/nfp_top/func.sdc CLOCK_TREE=$$(cat $(CHECKS)/views/nfp_top/clock_tree) \
+	  VIEWS="$$(cat $(CHECKS)/views/nfp_top/source); $$(cat $(CHECKS)/views/nfp_tile/source)" \
+	  BUSY_VCD=$(POWER_DIR)/busy.vcd IDLE_VCD=$(POWER_DIR)/idle.vcd SCOPE=power_tb/bench/dut \
+	  THREADS=$(CHECK_THREADS) $(LAYPNR) -exit -no_init checks/power.tcl > $(POWER_DIR)/power.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|INFO|FIGURE)' $(POWER_DIR)/power.log; rm -f $(POWER_DIR)/*.vcd; exit $$status
+
+# flat timing of the top with the tiles as their netlists, each mode and corner in its own session
+FLAT_DIR := $(CHECKS)/flat
+flat_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(CHECK_FF_LIBS)) $(SRAM_LIB)
+
+.PHONY: check-flat
+check-flat: $(call VIEWS,nfp_tile) $(call VIEWS,nfp_top)
+	rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
+	$(foreach mode,func shift,$(foreach corner,slow fast,\
+	  { MODE=$(mode) CORNER=$(corner) LIB_FILES='$(call flat_libs,$(corner))' \
+	    TILE_NETLIST=$(call VIEWS,nfp_tile) TILE_SPEF=$(CHECKS)/views/nfp_tile/nfp_tile.spef \
+	    TOP_NETLIST=$(call VIEWS,nfp_top) TOP_SPEF=$(CHECKS)/views/nfp_top/nfp_top.spef \
+	    SDC=constraints/nfp_top/$(mode).sdc CLOCK_TREE=$$(cat $(CHECKS)/views/nfp_top/clock_tree) \
+	    VIEWS="$$(cat $(CHECKS)/views/nfp_top/source); $$(cat $(CHECKS)/views/nfp_tile/source)" \
+	    REPORT_DIR=$(FLAT_DIR) THREADS=1 timeout 1800 $(LAYPNR) -exit -no_init checks/flat_timing.tcl \
+	    > $(FLAT_DIR)/$(mode)_$(corner).log 2>&1; echo $$? > $(FLAT_DIR)/$(mode)_$(corner).status; } &)) \
+	wait
+	status=0; \
+	for run in func_slow func_fast shift_slow shift_fast; do \
+	  grep -E '^(PASS|FAIL|INFO)' $(FLAT_DIR)/$$run.log; \
+	  test "$$(cat $(FLAT_DIR)/$$run.status)" = 0 || status=1; \
+	done; \
+	python3 checks/hold_buffers.py $(call VIEWS,nfp_tile) || status=1; \
+	exit $$status
+
+# clock skew of each level at the slow and the fast corner
+SKEW_DIR := $(CHECKS)/skew
+
+.PHONY: check-skew
+check-skew: $(call VIEWS,nfp_tile) $(call VIEWS,nfp_top)
+	rm -rf $(SKEW_DIR) && mkdir -p $(SKEW_DIR)
+	$(foreach level,$(LEVELS),$(foreach corner,slow fast,\
+	  { LEVEL=$(level) CORNER=$(corner) \
+	    LIB_FILES='$(call flat_libs,$(corner)) $(if $(filter nfp_top,$(level)),$(call tile_lib,$(corner)))' \
+	    NETLIST=$(call VIEWS,$(level)) SPEF=$(CHECKS)/views/$(level)/$(level).spef SDC=constraints/$(level)/func.sdc \
+	    CLOCK_TREE=$$(cat $(CHECKS)/views/$(level)/clock_tree) VIEWS="$$(cat $(CHECKS)/views/$(level)/source)" \
+	    THREADS=1 timeout 900 $(LAYPNR) -exit -no_init checks/clock_skew.tcl \
+	    > $(SKEW_DIR)/$(level)_$(corner).log 2>&1; echo $$? > $(SKEW_DIR)/$(level)_$(corner).status; } &)) \
+	wait
+	status=0; \
+	for run in nfp_tile_slow nfp_tile_fast nfp_top_slow nfp_top_fast; do \
+	  grep -E '^(PASS|FAIL|INFO)' $(SKEW_DIR)/$$run.log; \
+	  test "$$(cat $(SKEW_DIR)/$$run.status)" = 0 || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: checks
+checks: check-slvt check-scan check-xprop check-power check-flat check-skew
