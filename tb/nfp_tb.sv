@@ -182,21 +182,27 @@ module nfp_tb;
   // -------------------------------------------------------------------------
   // clocks, started once the settings are read
 
-  task automatic run_core_clock();
+  // Cleared at its declaration, before any initial block, so that a random start can't run the
+  // clocks before their periods are read.
+  bit clocks_on = 1'b0;
+
+  initial begin
+    wait (clocks_on);
     forever begin
       #(core_period_ns / 2.0);
       clk_core = ~clk_core;
     end
-  endtask
+  end
 
   // clk_reg runs at a seed-dependent phase that never meets a clk_core edge
-  task automatic run_reg_clock();
+  initial begin
+    wait (clocks_on);
     #(reg_phase_ns);
     forever begin
       clk_reg = ~clk_reg;
       #(REG_PERIOD_NS / 2.0);
     end
-  endtask
+  end
 
   // -------------------------------------------------------------------------
   // compute-domain monitor: sampled at the rising edge of clk_core
@@ -528,6 +534,75 @@ module nfp_tb;
     reg_access(1'b0, address, '0, rdata, done, 1'b1);
   endtask
 
+  // -------------------------------------------------------------------------
+  // background agents
+
+  // Overlapping work runs in these processes rather than in a fork, because the simulator's
+  // coverage build fails to compile a fork inside a task. The caller goes on only once the agent
+  // waits on its first clock edge, so two waits on one edge resume in the order a fork gave them.
+  // The flags are cleared at their declaration, before a random start could raise them.
+  bit core_reset_request = 1'b0;
+  bit core_reset_busy = 1'b0;
+  int core_reset_cycles;
+  nfp_case core_reset_restart;
+  bit core_reset_list_en;
+
+  bit access_request = 1'b0;
+  bit access_busy = 1'b0;
+  bit access_write;
+  logic [15:0] access_address;
+  logic [31:0] access_data;
+  logic [31:0] access_rdata;
+  bit access_done;
+
+  // compute reset agent
+  initial begin
+    forever begin
+      wait (core_reset_request);
+      core_reset_busy = 1'b1;
+      core_reset_request = 1'b0;
+      core_reset(core_reset_cycles, core_reset_restart, core_reset_list_en);
+      core_reset_busy = 1'b0;
+    end
+  end
+
+  task automatic start_core_reset(input int cycles, input nfp_case restart = null, input bit list_en = 1'b1);
+    core_reset_cycles = cycles;
+    core_reset_restart = restart;
+    core_reset_list_en = list_en;
+    core_reset_request = 1'b1;
+    wait (!core_reset_request);
+  endtask
+
+  task automatic finish_core_reset();
+    wait (!core_reset_busy);
+  endtask
+
+  // register access agent
+  initial begin
+    forever begin
+      wait (access_request);
+      access_busy = 1'b1;
+      access_request = 1'b0;
+      reg_access(access_write, access_address, access_data, access_rdata, access_done);
+      access_busy = 1'b0;
+    end
+  end
+
+  task automatic start_access(input bit write, input logic [15:0] address, input logic [31:0] data);
+    access_write = write;
+    access_address = address;
+    access_data = data;
+    access_request = 1'b1;
+    wait (!access_request);
+  endtask
+
+  task automatic finish_access(output logic [31:0] rdata, output bit done);
+    wait (!access_busy);
+    rdata = access_rdata;
+    done = access_done;
+  endtask
+
   // Power-up: idle inputs for a while with no reset, then both resets together at their
   // minimum length.
   task automatic power_up();
@@ -535,14 +610,11 @@ module nfp_tb;
     bit done;
 
     wait_core(16 + $urandom_range(32));
-    fork
-      core_reset(CORE_RESET_CYCLES);
-      begin
-        reg_reset(REG_RESET_CYCLES, ADDR_ID, value, done);
-        if (done && value != ID_VALUE)
-          fail($sformatf("ID read in the first cycle after reset: %08h", value));
-      end
-    join
+    start_core_reset(CORE_RESET_CYCLES);
+    reg_reset(REG_RESET_CYCLES, ADDR_ID, value, done);
+    if (done && value != ID_VALUE)
+      fail($sformatf("ID read in the first cycle after reset: %08h", value));
+    finish_core_reset();
     wait_snapshot();
   endtask
 
@@ -893,13 +965,10 @@ module nfp_tb;
     check_registers("basic_nolist after CTRL write");
 
     // CTRL written during a compute reset
-    fork
-      core_reset(CORE_RESET_CYCLES, get_case("partial"), 1'b1);
-      begin
-        wait_reg(1);
-        reg_write(ADDR_CTRL, 32'h1);
-      end
-    join
+    start_core_reset(CORE_RESET_CYCLES, get_case("partial"), 1'b1);
+    wait_reg(1);
+    reg_write(ADDR_CTRL, 32'h1);
+    finish_core_reset();
     wait_stream_done(case_limit(get_case("partial")), "partial after CTRL write in reset");
     check_registers("partial after CTRL write in reset");
     reg_expect(ADDR_CTRL, 32'h1, "CTRL");
@@ -944,14 +1013,11 @@ module nfp_tb;
              name);
 
     if (core && register) begin
-      fork
-        core_reset(CORE_RESET_CYCLES, item, 1'b1);
-        begin
-          reg_reset(REG_RESET_CYCLES, ADDR_STATUS, value, done);
-          if (done && (value & ~(STATUS_CFG_LOADED | STATUS_SCALE_VALID | STATUS_BUSY)) != 0)
-            fail($sformatf("STATUS after both resets: %08h", value));
-        end
-      join
+      start_core_reset(CORE_RESET_CYCLES, item, 1'b1);
+      reg_reset(REG_RESET_CYCLES, ADDR_STATUS, value, done);
+      if (done && (value & ~(STATUS_CFG_LOADED | STATUS_SCALE_VALID | STATUS_BUSY)) != 0)
+        fail($sformatf("STATUS after both resets: %08h", value));
+      finish_core_reset();
     end else if (core) begin
       core_reset(CORE_RESET_CYCLES, item, 1'b1);
       reg_read(ADDR_SWEEPS, value);
@@ -1048,42 +1114,42 @@ module nfp_tb;
         if (!core && !write)
           queue_case(item, 1'b1);
 
-        fork
-          begin
-            if (write)
-              reg_access(1'b1, ADDR_CTRL, ctrl_value, value, done);
-            else
-              reg_access(1'b0, ADDR_SWEEPS, '0, value, done);
-            outcomes = {outcomes, !done ? " cut" : write ? " ack" : value == sweeps_before ? " old" : value == 0 ? " zero" : " new"};
-            if (done && !write) begin
-              if (core && value != sweeps_before && value != 0)
-                fail($sformatf("SWEEPS read across a compute reset in cycle %0d: %0d, expected %0d or 0",
-                               offset, value, sweeps_before));
-              if (!core && value != sweeps_before && value != sweeps_before + 1)
-                fail($sformatf("SWEEPS read across a register reset in cycle %0d: %0d, expected %0d",
-                               offset, value, sweeps_before));
-            end
+        // the access in the background, the reset here
+        if (write)
+          start_access(1'b1, ADDR_CTRL, ctrl_value);
+        else
+          start_access(1'b0, ADDR_SWEEPS, '0);
+
+        begin
+          logic [31:0] after;
+          bit after_done;
+          wait_reg(1 + offset);
+          if (core) begin
+            wait_core($urandom_range(4));
+            core_reset(CORE_RESET_CYCLES, item, write ? ctrl_value[0] : 1'b1);
+            reg_read(ADDR_SWEEPS, after);
+            if (after != 0)
+              fail($sformatf("SWEEPS after a compute reset in cycle %0d: %0d", offset, after));
+          end else begin
+            reg_reset(REG_RESET_CYCLES, write ? ADDR_CTRL : ADDR_SWEEPS, after, after_done);
+            if (after_done && write && after != CTRL_RESET)
+              fail($sformatf("CTRL after a register reset in cycle %0d of a write: %08h", offset, after));
+            if (after_done && !write && after != sweeps_before && after != sweeps_before + 1)
+              fail($sformatf("SWEEPS after a register reset in cycle %0d of a read: %0d, expected %0d",
+                             offset, after, sweeps_before));
           end
-          begin
-            logic [31:0] after;
-            bit after_done;
-            wait_reg(1 + offset);
-            if (core) begin
-              wait_core($urandom_range(4));
-              core_reset(CORE_RESET_CYCLES, item, write ? ctrl_value[0] : 1'b1);
-              reg_read(ADDR_SWEEPS, after);
-              if (after != 0)
-                fail($sformatf("SWEEPS after a compute reset in cycle %0d: %0d", offset, after));
-            end else begin
-              reg_reset(REG_RESET_CYCLES, write ? ADDR_CTRL : ADDR_SWEEPS, after, after_done);
-              if (after_done && write && after != CTRL_RESET)
-                fail($sformatf("CTRL after a register reset in cycle %0d of a write: %08h", offset, after));
-              if (after_done && !write && after != sweeps_before && after != sweeps_before + 1)
-                fail($sformatf("SWEEPS after a register reset in cycle %0d of a read: %0d, expected %0d",
-                               offset, after, sweeps_before));
-            end
-          end
-        join
+        end
+
+        finish_access(value, done);
+        outcomes = {outcomes, !done ? " cut" : write ? " ack" : value == sweeps_before ? " old" : value == 0 ? " zero" : " new"};
+        if (done && !write) begin
+          if (core && value != sweeps_before && value != 0)
+            fail($sformatf("SWEEPS read across a compute reset in cycle %0d: %0d, expected %0d or 0",
+                           offset, value, sweeps_before));
+          if (!core && value != sweeps_before && value != sweeps_before + 1)
+            fail($sformatf("SWEEPS read across a register reset in cycle %0d: %0d, expected %0d",
+                           offset, value, sweeps_before));
+        end
 
         if (!core && write)
           queue_case(item, 1'b1);
@@ -1185,10 +1251,7 @@ module nfp_tb;
       default: watchdog_cycles = 60000;
     endcase
 
-    fork
-      run_core_clock();
-      run_reg_clock();
-    join_none
+    clocks_on = 1'b1;
 
     power_up();
     case (test_name)

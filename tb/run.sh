@@ -68,8 +68,10 @@ run_one() {
   name=$(echo "$plusargs" | sed 's/+//g; s/ /,/g')
   log="$build/logs/$name.log"
   start=$(date +%s%N)
+  # a coverage build writes its data beside the log, not into logs/ of the project root
   # shellcheck disable=SC2086
-  timeout 300 "$build/obj/nfp_tb" $plusargs ${PLUSARGS:-} "+period_ns=$period_ns" > "$log" 2>&1 || true
+  timeout 300 "$build/obj/nfp_tb" $plusargs ${PLUSARGS:-} "+verilator+coverage+file+$build/logs/$name.dat" \
+    "+period_ns=$period_ns" > "$log" 2>&1 || true
   end=$(date +%s%N)
   verdict=FAIL
   if [[ "$(grep -v -e "^- " -e "^-Info" "$log" | tail -1)" == "BENCH PASS" ]] &&
