@@ -52,6 +52,12 @@ package nfp_pkg;
   localparam int SRAM_WORDS = 256;
   localparam int SRAM_ADDR_BITS = 8;
   localparam int SRAM_DATA_BITS = 64;
+  localparam int LIST_ADDRESS_BITS = PARTICLE_BITS + $clog2(LIST_WORDS);
+
+  // lists of a hub beyond its own SRAM go to an SRAM shared with the neighbor hub (three slots)
+  localparam int OWN_PARTICLES = (HUB_PARTICLES * LIST_WORDS > SRAM_WORDS) ? SRAM_WORDS / LIST_WORDS
+                                                                           : HUB_PARTICLES;
+  localparam bit SHARED_LISTS = (OWN_PARTICLES < HUB_PARTICLES);
 
   // candidate FIFO: hold level and depth
   // A FIFO that reaches the hold level stops j issue one cycle later, and the last record started

@@ -77,6 +77,16 @@ module nfp_tile_neighbor (
     cand_flags <= {s[22:15] == 8'd0, less(s, S_IN)};
   end
 
-  no_candidate_at_end_marker: assert property (@(posedge clk) disable iff (!reset_n) !(candidate && end_fire));
+  // Assertions hold from the first reset on. The flag's initial value serves simulation alone, and
+  // synthesis drops the flag, which nothing but the assertions reads.
+  bit checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  no_candidate_at_end_marker: assert property (@(posedge clk) disable iff (!checks_on || !reset_n) !(candidate && end_fire));
 
 endmodule
