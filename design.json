@@ -32,6 +32,7 @@
     "rtl/nfp_list_manager.sv",
     "rtl/nfp_regs.sv",
     "rtl/nfp_reset_stage.sv",
+    "rtl/nfp_shared_sram.sv",
     "rtl/nfp_sram.sv",
     "rtl/nfp_status.sv",
     "rtl/nfp_sync.sv",
