@@ -31,6 +31,29 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in scan flops after the floorplan and stitches the top's own chains after placement"
 
+# register crossing between clk_reg and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossing.acknowledge_toggle", "u_regs.request_toggle"]
+reason = "toggle handshake of the register crossing, each toggle through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_core_reset.reset_n_out", "u_register_reset.reset_n_out", "u_regs.u_core_reset_sync.sync_out"]
+reason = "each domain's registered reset, and the register side's view of the compute reset, reach the other domain through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.read_data"]
+to = ["u_regs.reg_rdata"]
+reason = "read data held by the compute side from its acknowledge toggle until the next request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.request_select", "u_regs.request_data", "u_regs.request_operation"]
+reason = "request fields held by the register side from its request toggle until the acknowledge returns"
+
 [power]
 workload = "test=workload"
 from_ns = "busy_start_ns"
