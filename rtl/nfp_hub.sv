@@ -35,11 +35,11 @@ module nfp_hub
   output logic [HUB_TILES-1:0]           jb_load,
   input  logic [HUB_TILES-1:0]           cand_valid,
   input  logic [HUB_TILES-1:0]           cand_end,
-  input  logic [SLOT_BITS-1:0]           cand_slot [HUB_TILES],
-  input  logic [INDEX_BITS-1:0]          cand_index [HUB_TILES],
-  input  logic [CAND_FLAG_BITS-1:0]      cand_flags [HUB_TILES],
+  input  logic [HUB_TILES-1:0][SLOT_BITS-1:0] cand_slot,
+  input  logic [HUB_TILES-1:0][INDEX_BITS-1:0] cand_index,
+  input  logic [HUB_TILES-1:0][CAND_FLAG_BITS-1:0] cand_flags,
   output logic [DRAIN_ADDR_BITS-1:0]     drain_addr,
-  input  logic [63:0]                    drain_data [HUB_TILES],
+  input  logic [HUB_TILES-1:0][63:0]      drain_data,
 
   output logic                           hold,
 
@@ -141,8 +141,8 @@ module nfp_hub
   logic [HUB_TILES-1:0] fifo_not_empty;
   logic [HUB_TILES-1:0] fifo_drained;
   logic [HUB_TILES-1:0] fifo_near_full;
-  logic [SLOT_INDEX_BITS-1:0] fifo_slot [HUB_TILES];
-  logic [ENTRY_BITS-1:0] fifo_entry [HUB_TILES];
+  logic [HUB_TILES-1:0][SLOT_INDEX_BITS-1:0] fifo_slot;
+  logic [HUB_TILES-1:0][ENTRY_BITS-1:0] fifo_entry;
 
   for (genvar tile = 0; tile < HUB_TILES; tile++) begin : g_fifo
     nfp_cand_fifo u_fifo (

@@ -19,8 +19,8 @@ module nfp_list_manager
   // candidate FIFOs
   input  logic [HUB_TILES-1:0]       fifo_not_empty,
   input  logic [HUB_TILES-1:0]       fifo_drained,
-  input  logic [SLOT_INDEX_BITS-1:0] fifo_slot [HUB_TILES],
-  input  logic [ENTRY_BITS-1:0]      fifo_entry [HUB_TILES],
+  input  logic [HUB_TILES-1:0][SLOT_INDEX_BITS-1:0] fifo_slot,
+  input  logic [HUB_TILES-1:0][ENTRY_BITS-1:0] fifo_entry,
   output logic [HUB_TILES-1:0]       fifo_pop,
 
   // i-particle index from the i records of this hub
@@ -64,19 +64,19 @@ module nfp_list_manager
   end
 
   // per-particle state
-  logic [COUNT_BITS-1:0] count [HUB_PARTICLES];
+  logic [HUB_PARTICLES-1:0][COUNT_BITS-1:0] count;
   logic [HUB_PARTICLES-1:0] overflowed;
-  logic [ENTRY_BITS-1:0] pending [HUB_PARTICLES];
-  logic [INDEX_BITS-1:0] particle_index [HUB_PARTICLES];
+  logic [HUB_PARTICLES-1:0][ENTRY_BITS-1:0] pending;
+  logic [HUB_PARTICLES-1:0][INDEX_BITS-1:0] particle_index;
 
   // lanes
   logic [LANES-1:0] lane_valid;
   logic [LANES-1:0] lane_flush;
-  logic [LANE_PARTICLE_BITS-1:0] lane_particle [LANES];
-  logic [ENTRY_BITS-1:0] lane_entry [LANES];
+  logic [LANES-1:0][LANE_PARTICLE_BITS-1:0] lane_particle;
+  logic [LANES-1:0][ENTRY_BITS-1:0] lane_entry;
 
   // write queue
-  logic [QUEUE_BITS-1:0] queue [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0][QUEUE_BITS-1:0] queue;
   logic [QUEUE_POINTER_BITS-1:0] queue_write_pointer;
   logic [QUEUE_POINTER_BITS-1:0] queue_read_pointer;
   logic [QUEUE_COUNT_BITS-1:0] queue_count;
@@ -182,13 +182,13 @@ module nfp_list_manager
   end
 
   // stage 2: count, pair and flush
-  logic [ADDRESS_BITS-1:0] word_address [LANES];
-  logic [2*ENTRY_BITS-1:0] word_data [LANES];
+  logic [LANES-1:0][ADDRESS_BITS-1:0] word_address;
+  logic [LANES-1:0][2*ENTRY_BITS-1:0] word_data;
   logic [LANES-1:0] entry_store;
   logic [LANES-1:0] entry_drop;
-  logic [PARTICLE_BITS-1:0] lane_global [LANES];
-  logic [COUNT_BITS-1:0] lane_count [LANES];
-  logic [ENTRY_BITS-1:0] lane_pending [LANES];
+  logic [LANES-1:0][PARTICLE_BITS-1:0] lane_global;
+  logic [LANES-1:0][COUNT_BITS-1:0] lane_count;
+  logic [LANES-1:0][ENTRY_BITS-1:0] lane_pending;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_pair
     logic regular;

@@ -10,8 +10,8 @@ module nfp_shared_sram
   output logic [1:0]                turn,
   input  logic [1:0]                write,
   input  logic [1:0]                read,
-  input  logic [SRAM_ADDR_BITS-1:0] address [2],
-  input  logic [SRAM_DATA_BITS-1:0] write_data [2],
+  input  logic [1:0][SRAM_ADDR_BITS-1:0] address,
+  input  logic [1:0][SRAM_DATA_BITS-1:0] write_data,
   output logic [SRAM_DATA_BITS-1:0] read_data
 );
 

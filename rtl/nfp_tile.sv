@@ -95,13 +95,13 @@ module nfp_tile (
   logic [23:0]                scale_q;
   logic [23:0]                threshold_q;
 
-  logic [63:0]                j_position [3];
-  logic [23:0]                j_velocity [3];
+  logic [2:0][63:0]           j_position;
+  logic [2:0][23:0]           j_velocity;
   logic [23:0]                j_mass;
   logic [INDEX_BITS-1:0]      j_index;
-  logic [63:0]                i_position [I_SLOTS][3];
-  logic [23:0]                i_velocity [I_SLOTS][3];
-  logic [INDEX_BITS-1:0]      i_index [I_SLOTS];
+  logic [I_SLOTS-1:0][2:0][63:0] i_position;
+  logic [I_SLOTS-1:0][2:0][23:0] i_velocity;
+  logic [I_SLOTS-1:0][INDEX_BITS-1:0] i_index;
   logic [I_SLOTS-1:0]         i_loaded;
 
   logic [SLOT_BITS-1:0]       pair_slot_q [SLOT_LAST+1];

@@ -6,10 +6,10 @@ module nfp_tile_difference (
   input  logic [1:0]                           stage_enable,
   input  logic [nfp_pkg::SLOT_BITS-1:0]        pair_slot,
   input  logic [1:0]                           pair_comp,
-  input  logic [63:0]                          j_position [3],
-  input  logic [23:0]                          j_velocity [3],
-  input  logic [63:0]                          i_position [nfp_pkg::I_SLOTS][3],
-  input  logic [23:0]                          i_velocity [nfp_pkg::I_SLOTS][3],
+  input  logic [2:0][63:0]                     j_position,
+  input  logic [2:0][23:0]                     j_velocity,
+  input  logic [nfp_pkg::I_SLOTS-1:0][2:0][63:0] i_position,
+  input  logic [nfp_pkg::I_SLOTS-1:0][2:0][23:0] i_velocity,
   output logic [23:0]                          dxf,
   output logic [23:0]                          dv
 );

@@ -6,15 +6,15 @@ module nfp_tile_j_operand (
   input  logic                                 beat_j,
   input  logic [1:0]                           beat_comp,
   input  logic [nfp_pkg::JB_DATA_BITS-1:0]     beat_data,
-  output logic [63:0]                          position [3],
-  output logic [23:0]                          velocity [3],
+  output logic [2:0][63:0]                     position,
+  output logic [2:0][23:0]                     velocity,
   output logic [23:0]                          mass,
   output logic [nfp_pkg::INDEX_BITS-1:0]       index
 );
 
   logic [2:0]                     comp_clk;
-  logic [63:0]                    position_q [3];
-  logic [23:0]                    velocity_q [3];
+  logic [2:0][63:0]               position_q;
+  logic [2:0][23:0]               velocity_q;
   logic [23:0]                    mass_q;
   logic [nfp_pkg::INDEX_BITS-1:0] index_q;
 

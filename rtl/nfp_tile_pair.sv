@@ -17,7 +17,7 @@ module nfp_tile_pair #(
   input  logic [nfp_pkg::SLOT_BITS-1:0]        pair_slot,
   input  logic [23:0]                          j_mass,
   input  logic [nfp_pkg::INDEX_BITS-1:0]       j_index,
-  input  logic [nfp_pkg::INDEX_BITS-1:0]       slot_index [nfp_pkg::I_SLOTS],
+  input  logic [nfp_pkg::I_SLOTS-1:0][nfp_pkg::INDEX_BITS-1:0] slot_index,
   input  logic [nfp_pkg::I_SLOTS-1:0]          slot_loaded,
   output logic [nfp_pkg::SLOT_BITS-1:0]        slot_q [SLOT_LAST+1],
   output logic                                 active_q [SLOT_LAST+1],

@@ -9,17 +9,17 @@ module nfp_tile_slots (
   input  logic [1:0]                           beat_comp,
   input  logic [nfp_pkg::SLOT_BITS-1:0]        beat_slot,
   input  logic [nfp_pkg::JB_DATA_BITS-1:0]     beat_data,
-  output logic [63:0]                          position [nfp_pkg::I_SLOTS][3],
-  output logic [23:0]                          velocity [nfp_pkg::I_SLOTS][3],
-  output logic [nfp_pkg::INDEX_BITS-1:0]       index [nfp_pkg::I_SLOTS],
+  output logic [nfp_pkg::I_SLOTS-1:0][2:0][63:0] position,
+  output logic [nfp_pkg::I_SLOTS-1:0][2:0][23:0] velocity,
+  output logic [nfp_pkg::I_SLOTS-1:0][nfp_pkg::INDEX_BITS-1:0] index,
   output logic [nfp_pkg::I_SLOTS-1:0]          loaded
 );
 
   import nfp_pkg::*;
 
-  logic [63:0]              position_q [I_SLOTS][3];
-  logic [23:0]              velocity_q [I_SLOTS][3];
-  logic [INDEX_BITS-1:0]    index_q [I_SLOTS];
+  logic [I_SLOTS-1:0][2:0][63:0] position_q;
+  logic [I_SLOTS-1:0][2:0][23:0] velocity_q;
+  logic [I_SLOTS-1:0][INDEX_BITS-1:0] index_q;
   logic [I_SLOTS-1:0]       loaded_q;
 
   for (genvar slot = 0; slot < I_SLOTS; slot++) begin : g_slot

@@ -205,9 +205,9 @@ module nfp_top
   logic [HUBS-1:0] shared_turn;
   logic [HUBS-1:0] shared_write;
   logic [HUBS-1:0] shared_read;
-  logic [SRAM_ADDR_BITS-1:0] shared_address [HUBS];
-  logic [SRAM_DATA_BITS-1:0] shared_write_data [HUBS];
-  logic [SRAM_DATA_BITS-1:0] shared_read_data [HUBS];
+  logic [HUBS-1:0][SRAM_ADDR_BITS-1:0] shared_address;
+  logic [HUBS-1:0][SRAM_DATA_BITS-1:0] shared_write_data;
+  logic [HUBS-1:0][SRAM_DATA_BITS-1:0] shared_read_data;
 
   for (genvar pair = 0; pair < HUBS / 2; pair++) begin : g_shared
     if (SHARED_LISTS) begin : g_sram
@@ -239,11 +239,11 @@ module nfp_top
   logic [TILES-1:0] jb_load;
   logic [TILES-1:0] cand_valid;
   logic [TILES-1:0] cand_end;
-  logic [SLOT_BITS-1:0] cand_slot [TILES];
-  logic [INDEX_BITS-1:0] cand_index [TILES];
-  logic [CAND_FLAG_BITS-1:0] cand_flags [TILES];
-  logic [DRAIN_ADDR_BITS-1:0] drain_addr [HUBS];
-  logic [63:0] drain_data [TILES];
+  logic [TILES-1:0][SLOT_BITS-1:0] cand_slot;
+  logic [TILES-1:0][INDEX_BITS-1:0] cand_index;
+  logic [TILES-1:0][CAND_FLAG_BITS-1:0] cand_flags;
+  logic [HUBS-1:0][DRAIN_ADDR_BITS-1:0] drain_addr;
+  logic [TILES-1:0][63:0] drain_data;
 
   for (genvar hub = 0; hub < HUBS; hub++) begin : g_hub
     nfp_hub #(
