@@ -95,12 +95,14 @@ Four tiles make at most four candidates every three cycles, which is two list wo
 cycles once entries are paired. A list manager that pops two candidates a cycle therefore keeps up
 even when every pair is a neighbor.
 
-The candidate FIFO depth follows from what is still in flight when the ingress holds. After a FIFO
-reports near full, the ingress reacts within two cycles and the last record issued still has to pass
-the tile pipeline (``TILE_LATENCY``, 32 cycles), the hub skew (4 cycles) and two register stages. A
-tile makes at most one candidate every three cycles, so (32 + 4 + 2 + 2) / 3 + 1 = 14 candidates can
-arrive after the hold. With the near-full level of 2 this gives a depth of 16. A FIFO word holds the
-end marker, the slot and the 22-bit list entry, 24 bits in all.
+The candidate FIFO depth follows from what is still in flight when the ingress holds. A FIFO that
+reaches its near-full level of 2 stops j issue one cycle later, and the last record started before
+that reaches hub k's tiles 2 + k cycles after the hold. Candidates can then still arrive for
+``CAND_LATENCY`` + 4 + 2 = 26 cycles (``CAND_LATENCY`` is 20 in the shared package, an upper bound of
+the tile's 17 at two slots and 20 at three), which is 9 more at one every three cycles. The depth is
+therefore 2 + 9 = 11. A FIFO word holds the slot and the 22-bit list entry, with the end marker kept
+as a flag beside the words. In normal running a list manager keeps every FIFO at one entry or less,
+so the hold is a guarantee against a stalled list manager rather than part of the steady state.
 
 =========== ============ ======= =====================================================
 ``I_SLOTS`` i-particles  SRAMs   Mapping
@@ -117,52 +119,55 @@ record in stream order.
 Cell budget of the top
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The specification sizes the top at 36,000 cells and the tile at 56,000. The requirements' first
-estimate of 18,000 cells for the top was made before the candidate FIFOs had their derived depth,
-and those FIFOs are the largest block. The budget below counts the registers that the RTL
-parameters give. The logic around them includes a multiplexer for every register with an enable,
-since ASAP7 has no enable flip-flop, and the read multiplexers of the FIFOs and queues. A tenth is
-kept for repair and clock buffers.
+The specification sizes the top at 36,000 cells and the tile at 56,000, twice the requirements'
+18,000 and 28,000. The first synthesis of ``nfp_top`` gave 22,495 cells with the tiles as black
+boxes (slow corner, registers kept). The candidate FIFOs are the largest block, as the plan
+expected. Each FIFO entry, list word and queue entry has its own clock gate, which removes the
+enable multiplexer on every stored bit; a first version without them had 37,224 cells.
 
 .. list-table::
    :header-rows: 1
 
    * - Block
      - Copies
-     - Registers a copy
-     - Cell budget
-   * - Candidate FIFO
+     - Registers in all
+     - Cells in all
+   * - Candidate FIFOs
      - 16
-     - 400
-     - 18,400
-   * - List manager
+     - 4,288
+     - 8,051
+   * - List managers
      - 4
-     - 680
-     - 6,800
-   * - Hub bus and drain path
+     - 2,700
+     - 6,825
+   * - Hubs (bus, reset and enable stages, drain path)
      - 4
-     - 250
-     - 2,400
-   * - Ingress
-     - 1
-     - 770
-     - 2,000
+     - 1,052
+     - 3,024
    * - Drain
      - 1
-     - 530
-     - 1,300
-   * - Register block, crossing and status
+     - 527
+     - 1,564
+   * - Ingress
      - 1
-     - 230
-     - 700
-   * - Repair and clock buffers
+     - 773
+     - 1,521
+   * - Status
+     - 1
+     - 98
+     - 545
+   * - Register block and crossing
+     - 1
+     - 122
+     - 583
+   * - Total, with 283 clock gates
      -
-     -
-     - 3,400
-   * - Total
-     -
-     - 11,600 in all
-     - 35,000
+     - 9,573
+     - 22,495
+
+Placement, the clock tree and hold repair add about as many cells again at the top (run r05 in
+runs/), mostly hold buffers on scan paths and on the ``clk_reg`` paths with their 150 ps hold
+uncertainty, and repeaters on the spine.
 
 The first synthesis of ``nfp_top`` reports its cells by block against this table. If a block is off
 by more than a tenth, the budget is corrected here with its cause, and no logic is added or removed

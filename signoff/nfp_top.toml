@@ -54,6 +54,13 @@ scheme = "qualified"
 from = ["u_regs.request_select", "u_regs.request_data", "u_regs.request_operation"]
 reason = "request fields held by the register side from its request toggle until the acknowledge returns"
 
+# The hub's clock gates are nested behind its own gate. Re-read and flattened for the mutant
+# check, the hub lost the list flush at the end of a sweep in zero-delay simulation, while the
+# simulator's reading of the RTL passes every run; the hub is simulated as written there.
+[[mutants.keep]]
+module = "nfp_hub"
+reason = "nested clock gates race in the mutant check's flattened zero-delay reading; simulated as written"
+
 [power]
 workload = "test=workload"
 from_ns = "busy_start_ns"

@@ -1,0 +1,21 @@
+Runs
+====
+
+One row a run that reached a stage worth recording. Slack figures are the flow's own reports at
+the stage named (setup at SS with maximum RC, hold at FF with minimum RC, 5% OCV and the
+specification's uncertainties); sign-off figures are marked as such. Overflow is global-route
+overflow in tracks, DRC the router's violations after detailed routing.
+
+===== ========== ================= ========= ========= ========= ========== ===== ==================
+Run   Level      Stage reached     WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC   Cells (area)
+===== ========== ================= ========= ========= ========= ========== ===== ==================
+r01   nfp_tile   synthesis         \-        \-        \-        \-         \-    24,670
+r02   nfp_tile   detailed place    0 (+20)   0         \-        \-         \-    25,608 (60.6%)
+r02   nfp_top    detailed place    -28.1     -28.1     \-        \-         \-    27,719
+r03   nfp_tile   routed, GDS       0 (+17.6) 0         +5.6      303        0     28,264 (64.6%)
+r04   nfp_top    routed, GDS       0 (+31.1) 0         +7.5      0          0     see r04
+r05   nfp_tile   routed, GDS       0 (+21.8) 0         +5.2      261        0     28,276 (65.1%)
+r05   nfp_top    routed, GDS       0 (+10.1) 0         +10.0     0          0     47,049
+===== ========== ================= ========= ========= ========= ========== ===== ==================
+
+A positive figure in brackets is the worst slack where no path fails.
