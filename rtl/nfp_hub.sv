@@ -125,13 +125,15 @@ module nfp_hub
     bus_data_out <= bus_data_in;
   end
 
-  // hub logic clock: on while the tiles are, and until the lists are written
+  // hub logic clock: on while the tiles are, until the lists are written, and for the end-of-sweep
+  // clear, which arrives from the drain while the hub is idle and must reach the FIFOs and lists
   logic hub_clock;
   logic hub_busy;
+  logic sweep_clear;
 
   nfp_clock_gate u_hub_gate (
     .clk(clk),
-    .enable(wake_out || hub_busy || !reset_n),
+    .enable(wake_out || hub_busy || sweep_clear_in || sweep_clear || !reset_n),
     .scan_en(scan_en),
     .gated_clk(hub_clock)
   );
@@ -167,7 +169,6 @@ module nfp_hub
   assign hold = |fifo_near_full;
 
   // list manager
-  logic sweep_clear;
   logic load_valid;
   logic [PARTICLE_BITS-1:0] load_particle;
   logic list_write;
