@@ -173,3 +173,22 @@ check-skew: $(call VIEWS,nfp_tile) $(call VIEWS,nfp_top)
 
 .PHONY: checks
 checks: check-slvt check-scan check-xprop check-power check-flat check-skew
+
+# The bench's twelve runs in the four-state event-driven simulator as well. Its reading of the RTL
+# showed a gated-clock fault that the two-state build of the bench passed (run r06).
+BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ':') for a in json.load(open('design.json'))['bench']['plusargs']))")
+
+.PHONY: check-bench4
+check-bench4:
+	@mkdir -p $(CHECKS)/bench4
+	@python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(d['files'] + d['bench']['files']))" \
+	  > $(CHECKS)/bench4/files.f
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | tr ':' ' ' | sed 's/+verilator[^ ]*//g'); \
+	  name=$$(echo $$args | tr -d '+' | tr ' =' ',-'); \
+	  timeout 600 $(POPPY) sim -f $(CHECKS)/bench4/files.f --top nfp_tb $$args +period_ns=1 \
+	    > $(CHECKS)/bench4/$$name.log 2>&1; \
+	  if [ "$$(tail -n 1 $(CHECKS)/bench4/$$name.log)" = "BENCH PASS" ] \
+	     && ! grep -q "BENCH FAIL\|BENCH ERROR" $(CHECKS)/bench4/$$name.log; then \
+	    echo "PASS $$args"; else echo "FAIL $$args"; failed=1; fi; \
+	done; test $$failed -eq 0
