@@ -1,6 +1,6 @@
 # Continuous integration. Every step runs and is counted; one failure does not stop the others.
 CI_LOG := $(BUILD)/ci
-CI_STEPS := model tile-units bench-top bench-tile place-tile floorplan-tile eqcheck-tile early-tile early-top
+CI_STEPS := model tile-units bench4 bench-top bench-tile place-tile floorplan-tile equivalence-tile early-tile early-top
 CI_CORES ?= 12
 TILE_CHAINS := $(shell sed -n "s/.*SCAN_TILE_CHAINS = \([0-9]*\);.*/\1/p" rtl/nfp_pkg.sv)
 TILE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -25,6 +25,8 @@ ci:
 ci-model:
 	python3 model/test_model.py
 
+ci-bench4: check-bench4
+
 ci-tile-units:
 	$(MAKE) -C tests/tile all
 
@@ -42,7 +44,7 @@ ci-floorplan-tile: $(BUILD)/nfp_tile/global_place/nfp_tile.def
 	LEVEL=nfp_tile DEF=$< LEF_FILES='$(TILE_LEFS)' CONFIG=flow/nfp_tile/config.mk SCAN_CHAINS=$(TILE_CHAINS) \
 	  SITES=$(BUILD)/nfp_tile/global_place/bit_slices.txt openroad -exit -no_init checks/floorplan.tcl
 
-ci-eqcheck-tile: eqcheck-nfp_tile
+ci-equivalence-tile: equivalence-nfp_tile
 
 # constraints and taps of both levels before routing
 ci-early-tile: $(BUILD)/nfp_tile/global_place/nfp_tile.def
