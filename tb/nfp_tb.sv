@@ -772,6 +772,8 @@ module nfp_tb;
     check_registers("partial");
     run_case("two_sweeps");
     check_registers("two_sweeps");
+    run_case("spread");
+    check_registers("spread");
 
     // the list-free form of basic must equal the basic_nolist case
     basic = get_case("basic");
@@ -820,6 +822,10 @@ module nfp_tb;
     reg_write(ADDR_CTRL, 32'h0);
     queue_case(get_case("basic_nolist"), 1'b0);
     queue_case(get_case("allneighbors"), 1'b0);
+
+    // spread in the second run alone, which keeps the bench time down
+    if (seed == 2)
+      queue_case(get_case("spread"), 1'b0);
     limit = 20 * send_queue.size() + 20 * expect_queue.size() + 2000;
     wait_stream_done(limit, "stalls without lists");
     check_registers("stalls without lists");
