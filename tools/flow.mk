@@ -5,6 +5,11 @@ GATESYN := gatesyn
 EQCHECK := eqcheck
 LAYPNR := /usr/local/bin/laypnr
 OPENROAD := openroad
+PYTHON := $(or $(PYTHON_EXE),python3)
+
+# laypnr's own limits on the clock tree: skew, which it spends on timing unless bounded, and the
+# slew at register clock pins (60 ps at SS keeps them under the 60 ps that sign-off allows at TT)
+CTS_LIMITS := -max_skew 25 -max_slew 60
 
 # one stock-flow call for a level and a stage folder
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -18,6 +23,11 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   REPORTS_DIR=$(abspath $(BUILD)/$(1)/$(2)/reports) \
   OBJECTS_DIR=$(abspath $(BUILD)/$(1)/objects) \
   SDC_FILE=$(abspath $(BUILD)/$(1)/$(2)/1_2_yosys.sdc) \
+  FLOW_SDC=$(abspath $(call sdc,$(1))) \
+  TOOL_HOOKS=$(abspath tools) \
+  TILE_VIEWS=$(abspath $(TILE_VIEWS)) \
+  TILE_GDS=$(abspath $(BUILD)/nfp_tile/final/nfp_tile.gds) \
+  CTS_LIMITS='$(CTS_LIMITS)' \
   SYNTH_NETLIST_FILES=$(abspath $(BUILD)/$(1)/synth/$(1).v) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
@@ -34,7 +44,7 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/stamps/synth.sha
 	rm -rf $$(@D) && mkdir -p $$(@D)
 	DESIGN_NAME=$(1) RESULTS_DIR=$$(abspath $$(@D)) NUM_CORES=$(THREADS) \
 	  DONT_USE_CELLS='$(DONT_USE)' \
-	  LIB_FILES='$(SLOW_LIBS) $(if $(filter nfp_top,$(1)),$(SRAM_LIB) $(abspath $(TILE_VIEWS)/nfp_tile.lib))' \
+	  LIB_FILES='$(SLOW_LIBS) $(if $(filter nfp_top,$(1)),$(SRAM_LIB) $(abspath $(TILE_VIEWS)/nfp_tile_ss.lib))' \
 	  SYNTH_BLACKBOXES='$(if $(filter nfp_top,$(1)),nfp_tile)' \
 	  VERILOG_FILES='$(abspath $(RTL))' \
 	  SDC_DIR=/opt/signoff SDC_FILE=$(abspath $(call sdc,$(1))) \
@@ -64,6 +74,37 @@ $(BUILD)/$(1)/place/3_place.odb: $(BUILD)/$(1)/stamps/place.sha
 	$(call carry,global_place,$$(@D),bit_slices.txt scan_chains.txt)
 	$$(call orfs,$(1),place) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+# clock tree, then timing repair against the tree's mean arrival
+$(BUILD)/$(1)/cts/4_cts.odb: $(BUILD)/$(1)/stamps/cts.sha
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/place/3_place.odb $(BUILD)/$(1)/place/3_place.sdc $$(@D)/
+	$(call carry,place,$$(@D),bit_slices.txt scan_chains.txt)
+	$$(call orfs,$(1),cts) do-4_1_cts do-4_cts
+
+# global routing with repair on its wires
+$(BUILD)/$(1)/global_route/5_1_grt.odb: $(BUILD)/$(1)/stamps/global_route.sha
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/cts/4_cts.odb $(BUILD)/$(1)/cts/4_cts.sdc $$(@D)/
+	$(call carry,cts,$$(@D),bit_slices.txt scan_chains.txt)
+	$$(call orfs,$(1),global_route) do-5_1_grt
+
+# detailed routing and filler cells
+$(BUILD)/$(1)/route/5_route.odb: $(BUILD)/$(1)/stamps/route.sha
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/global_route/5_1_grt.odb $(BUILD)/$(1)/global_route/5_1_grt.sdc $$(@D)/
+	$(call carry,global_route,$$(@D),bit_slices.txt scan_chains.txt)
+	$$(call orfs,$(1),route) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final database, DEF and netlist ahead of extraction, reports, then the GDS with the cells
+# as instances
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/stamps/final.sha
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/route/5_route.odb $(BUILD)/$(1)/route/5_route.sdc $$(@D)/
+	$(call carry,route,$$(@D),bit_slices.txt scan_chains.txt)
+	$$(call orfs,$(1),final) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cd $$(@D) && cp 6_final.def $(1).def && cp 6_final.v $(1).v && cp 6_final.spef $(1).spef
+	$(PYTHON) flow/common/stable_gds.py $$(@D)/6_final.gds $$@
+
 # placed design as DEF, for the early sign-off run and for pictures
 $(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/place/3_place.odb flow/common/write_def.tcl
 	DATABASE=$$(abspath $$<) DEF=$$(abspath $$@) $(LAYPNR) -exit -no_init $(abspath flow/common/write_def.tcl) \
@@ -79,16 +120,31 @@ runs/$(1)_placed.png: $(BUILD)/$(1)/place/$(1).def flow/common/picture.tcl
 	  LEF_FILES='$(PICTURE_LEFS) $(if $(filter nfp_top,$(1)),$(abspath $(TILE_VIEWS)/nfp_tile.lef))' \
 	  $(OPENROAD) -exit -no_init $(abspath flow/common/picture.tcl) > picture.log 2>&1 \
 	  || { tail picture.log; exit 1; }
+
+runs/$(1)_routed.png: $(BUILD)/$(1)/final/$(1).gds flow/common/picture.tcl
+	cd $(BUILD)/$(1)/final && QT_QPA_PLATFORM=offscreen LEVEL=$(1) ROUTED=1 PICTURE=$$(abspath $$@) \
+	  LEF_FILES='$(PICTURE_LEFS) $(if $(filter nfp_top,$(1)),$(abspath $(TILE_VIEWS)/nfp_tile.lef))' \
+	  $(OPENROAD) -exit -no_init $(abspath flow/common/picture.tcl) > picture.log 2>&1 \
+	  || { tail picture.log; exit 1; }
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# tile views for the top
-$(TILE_VIEW_FILES) &: $(BUILD)/nfp_tile/stamps/abstract.sha
+# Tile views for the top from the routed tile, each in a session of its own: with several corners
+# loaded, every timing view gets the slow clock-to-output. The constraints leave out the inputs'
+# driving cell, which the view would count into every arc.
+view_session = DATABASE=$(abspath $(BUILD)/nfp_tile/final/6_final.odb) SPEF=$(abspath $(BUILD)/nfp_tile/final/6_final.spef) \
+  VIEW_SDC=$(abspath $(TILE_VIEWS)/views.sdc) VIEW=$(1) VIEW_FILE=$(abspath $(TILE_VIEWS)/$(2)) LIB_FILES='$(3)' \
+  $(LAYPNR) -exit -no_init $(abspath flow/common/views.tcl) > $(TILE_VIEWS)/$(basename $(2)).log 2>&1 \
+  || { tail $(TILE_VIEWS)/$(basename $(2)).log; exit 1; }
+
+$(TILE_VIEW_FILES) &: $(BUILD)/nfp_tile/stamps/views.sha
 	rm -rf $(TILE_VIEWS) && mkdir -p $(TILE_VIEWS)
-	cp $(BUILD)/nfp_tile/place/3_place.odb $(BUILD)/nfp_tile/place/3_place.sdc $(TILE_VIEWS)/
-	$(call orfs,nfp_tile,abstract) ABSTRACT_SOURCE=3_place do-generate_abstract
-	mv $(TILE_VIEWS)/nfp_tile_typ.lib $(TILE_VIEWS)/nfp_tile.lib
+	grep -v '^ *set_driving_cell' $(call sdc,nfp_tile) > $(TILE_VIEWS)/views.sdc
+	$(call view_session,abstract,nfp_tile.lef,$(SLOW_LIBS))
+	$(call view_session,timing,nfp_tile_ss.lib,$(SLOW_LIBS))
+	$(call view_session,timing,nfp_tile_tt.lib,$(TYPICAL_LIBS))
+	$(call view_session,timing,nfp_tile_ff.lib,$(FAST_LIBS))
 
 # Equivalence of the tile's last netlist in CI (after global placement) and the RTL. eqcheck refuses
 # inputs in its working folder and paths through links, so it runs in the real folder with the
@@ -96,7 +152,8 @@ $(TILE_VIEW_FILES) &: $(BUILD)/nfp_tile/stamps/abstract.sha
 EQ_DIR = $(realpath $(BUILD))/nfp_tile/eqcheck
 EQ_LIBS = $(SLOW_LIBS)
 
-.PHONY: eqcheck-nfp_tile
+.PHONY: eqcheck-nfp_tile equivalence-nfp_tile
+equivalence-nfp_tile: eqcheck-nfp_tile
 eqcheck-nfp_tile: $(BUILD)/nfp_tile/global_place/3_3_place_gp.odb
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	cp -r $(BUILD)/nfp_tile/synth/hints $(EQ_DIR)/in/hints
