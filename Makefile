@@ -51,13 +51,15 @@ GLOBAL_PLACE_HOOKS = flow/$(1)/config.mk $(COMMON)/scan_stitch.tcl $(COMMON)/pla
   $(COMMON)/reports.tcl $(COMMON)/global_place_reports.tcl
 PLACE_HOOKS = flow/$(1)/config.mk $(COMMON)/reports.tcl \
   $(COMMON)/detail_place_reports.tcl
-CTS_HOOKS = flow/$(1)/config.mk $(wildcard flow/$(1)/clock_tree.tcl) $(COMMON)/post_cts.tcl \
+CTS_HOOKS = flow/$(1)/config.mk $(wildcard flow/$(1)/clock_tree.tcl flow/$(1)/post_cts.tcl) $(COMMON)/post_cts.tcl \
   $(COMMON)/constraints_after_tree.tcl $(COMMON)/reports.tcl
-GLOBAL_ROUTE_HOOKS = flow/$(1)/config.mk $(COMMON)/constraints_after_tree.tcl $(COMMON)/reports.tcl \
+GLOBAL_ROUTE_HOOKS = flow/$(1)/config.mk $(wildcard flow/$(1)/global_route.tcl) $(COMMON)/global_route_settings.tcl \
+  $(COMMON)/constraints_after_tree.tcl $(COMMON)/reports.tcl \
   $(COMMON)/global_route_reports.tcl
-ROUTE_HOOKS = flow/$(1)/config.mk $(COMMON)/reports.tcl $(COMMON)/detail_route_reports.tcl
+ROUTE_HOOKS = flow/$(1)/config.mk $(COMMON)/reports.tcl $(COMMON)/detail_route_reports.tcl tools/routed_repair.tcl \
+  $(COMMON)/constraints_after_tree.tcl
 FINAL_HOOKS = flow/$(1)/config.mk $(COMMON)/constraints_after_tree.tcl $(COMMON)/reports.tcl \
-  $(COMMON)/final_reports.tcl $(wildcard flow/$(1)/final_report.tcl)
+  $(COMMON)/final_reports.tcl $(wildcard flow/$(1)/final_report.tcl) $(COMMON)/stable_gds.py
 
 # Stamps hold the hashes of a stage's inputs and are rewritten only when one of them changes, so
 # a stage runs again for new content, never for a new date alone.
@@ -88,17 +90,23 @@ $(foreach level,$(LEVELS),$(eval $(call stamp,$(level),global_place,\
   $(BUILD)/$(level)/floorplan/2_floorplan.odb $(call GLOBAL_PLACE_HOOKS,$(level)) tools/flow.mk,$(FLOW_DONT_USE))))
 $(foreach level,$(LEVELS),$(eval $(call stamp,$(level),place,\
   $(BUILD)/$(level)/global_place/3_3_place_gp.odb $(call PLACE_HOOKS,$(level)) tools/flow.mk,$(FLOW_DONT_USE))))
+# The top's later stages time the tiles by their views at both corners, and its GDS takes in the
+# tile's, so these count among their inputs too.
+LATE_INPUTS_nfp_top = $(TILE_VIEW_FILES)
+FINAL_INPUTS_nfp_top = $(TILE_VIEW_FILES) $(BUILD)/nfp_tile/final/nfp_tile.gds
+
 $(foreach level,$(LEVELS),$(eval $(call stamp,$(level),cts,\
-  $(BUILD)/$(level)/place/3_place.odb $(call sdc_inputs,$(level)) $(call CTS_HOOKS,$(level)) tools/flow.mk,\
-  $(FLOW_DONT_USE))))
+  $(BUILD)/$(level)/place/3_place.odb $(call sdc_inputs,$(level)) $(call CTS_HOOKS,$(level)) $(LATE_INPUTS_$(level)) \
+  tools/flow.mk,$(FLOW_DONT_USE))))
 $(foreach level,$(LEVELS),$(eval $(call stamp,$(level),global_route,\
-  $(BUILD)/$(level)/cts/4_cts.odb $(call sdc_inputs,$(level)) $(call GLOBAL_ROUTE_HOOKS,$(level)) tools/flow.mk,\
-  $(FLOW_DONT_USE))))
+  $(BUILD)/$(level)/cts/4_cts.odb $(call sdc_inputs,$(level)) $(call GLOBAL_ROUTE_HOOKS,$(level)) \
+  $(LATE_INPUTS_$(level)) tools/flow.mk,$(FLOW_DONT_USE))))
 $(foreach level,$(LEVELS),$(eval $(call stamp,$(level),route,\
-  $(BUILD)/$(level)/global_route/5_1_grt.odb $(call ROUTE_HOOKS,$(level)) tools/flow.mk,$(FLOW_DONT_USE))))
-$(foreach level,$(LEVELS),$(eval $(call stamp,$(level),final,\
-  $(BUILD)/$(level)/route/5_route.odb $(call sdc_inputs,$(level)) $(call FINAL_HOOKS,$(level)) tools/flow.mk,\
+  $(BUILD)/$(level)/global_route/5_1_grt.odb $(call ROUTE_HOOKS,$(level)) $(LATE_INPUTS_$(level)) tools/flow.mk,\
   $(FLOW_DONT_USE))))
+$(foreach level,$(LEVELS),$(eval $(call stamp,$(level),final,\
+  $(BUILD)/$(level)/route/5_route.odb $(call sdc_inputs,$(level)) $(call FINAL_HOOKS,$(level)) \
+  $(FINAL_INPUTS_$(level)) tools/flow.mk,$(FLOW_DONT_USE))))
 $(eval $(call stamp,nfp_tile,views,$(BUILD)/nfp_tile/final/nfp_tile.gds $(call sdc_inputs,nfp_tile) \
   flow/common/views.tcl tools/flow.mk,$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS)))
 
@@ -133,9 +141,23 @@ check-place: $(BUILD)/nfp_tile/place/3_place.odb $(BUILD)/nfp_top/place/3_place.
 	tclsh flow/common/check_reports.tcl $(BUILD)/nfp_tile place
 	tclsh flow/common/check_reports.tcl $(BUILD)/nfp_top place
 
+# Sign-off of every level from a clean build, the tile first: the top reads the tile's views and
+# GDS, and its check of levels reads the tile's run. Both levels run even when the first fails.
+.PHONY: layout signoff
+layout: final-nfp_tile views-nfp_tile final-nfp_top routed_picture-nfp_tile routed_picture-nfp_top
+
+signoff: layout
+	status=0; \
+	signoff run signoff/nfp_tile.toml -j $(THREADS) || status=1; \
+	signoff run signoff/nfp_top.toml -j $(THREADS) || status=1; \
+	exit $$status
+
 .PHONY: clean-layout
 clean-layout:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 
 # continuous integration
 include ci.mk
+
+# own checks beside sign-off: check-slvt, check-scan, check-xprop, check-power, check-flat, check-skew
+include tools/checks.mk

@@ -31,6 +31,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in scan flops after the floorplan and stitches the top's own chains after placement"
 
+# reserved bits of the record beat
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[116]", "s_axis_tdata[117]", "s_axis_tdata[118]", "s_axis_tdata[119]", "s_axis_tdata[120]", "s_axis_tdata[121]", "s_axis_tdata[122]", "s_axis_tdata[123]", "s_axis_tdata[124]", "s_axis_tdata[125]", "s_axis_tdata[126]", "s_axis_tdata[127]"]
+reason = "bits 116 to 127 of every record beat are reserved, and the interface ignores them on input"
+
 # register crossing between clk_reg and clk_core
 [[crossing]]
 scheme = "synchroniser"
@@ -54,12 +60,6 @@ scheme = "qualified"
 from = ["u_regs.request_select", "u_regs.request_data", "u_regs.request_operation"]
 reason = "request fields held by the register side from its request toggle until the acknowledge returns"
 
-# The hub's clock gates are nested behind its own gate. Re-read and flattened for the mutant
-# check, the hub lost the list flush at the end of a sweep in zero-delay simulation, while the
-# simulator's reading of the RTL passes every run; the hub is simulated as written there.
-[[mutants.keep]]
-module = "nfp_hub"
-reason = "nested clock gates race in the mutant check's flattened zero-delay reading; simulated as written"
 
 [power]
 workload = "test=workload"

@@ -1,4 +1,4 @@
-# Placement reports of a stage: figures as "name value" lines in STAGE.rpt, details beside it
+# Reports of a layout stage: figures as "name value" lines in STAGE.rpt, details beside it
 # flow/common/check_reports.tcl reads them.
 
 proc write_stage_reports {stage} {
@@ -26,6 +26,25 @@ proc write_stage_reports {stage} {
   puts $out [format "setup_worst_slack_ps %.1f" [worst_slack -max]]
   puts $out [format "hold_wns_ps %.1f" [expr {min(0, [worst_slack -min])}]]
   puts $out [format "hold_tns_ps %.1f" [total_negative_slack -min]]
+
+  # the same at each corner: setup counts at the slow one, hold at the fast one
+  if {[info exists ::env(CORNERS)]} {
+    foreach corner $::env(CORNERS) {
+      puts $out [format "setup_worst_slack_%s_ps %.1f" $corner [worst_slack -max -corner $corner]]
+      puts $out [format "hold_worst_slack_%s_ps %.1f" $corner [worst_slack -min -corner $corner]]
+      puts $out [format "setup_wns_%s_ps %.1f" $corner [expr {min(0, [worst_slack -max -corner $corner])}]]
+      puts $out [format "setup_tns_%s_ps %.1f" $corner [total_negative_slack -max -corner $corner]]
+      puts $out [format "hold_wns_%s_ps %.1f" $corner [expr {min(0, [worst_slack -min -corner $corner])}]]
+      puts $out [format "hold_tns_%s_ps %.1f" $corner [total_negative_slack -min -corner $corner]]
+    }
+  }
+
+  # clock tree, once built
+  if {$stage ni {global_place detail_place}} {
+    report_clock_skew -digits 1 > $reports/${stage}_clock_skew.rpt
+    report_clock_skew -hold -digits 1 >> $reports/${stage}_clock_skew.rpt
+    report_clock_latency -digits 1 > $reports/${stage}_clock_latency.rpt
+  }
 
   # worst paths: slack, logic cells between start and end, start, end
   set paths [open $reports/${stage}_worst_paths.rpt w]
@@ -159,8 +178,8 @@ proc write_stage_reports {stage} {
   puts $out "scan_enable_buffers $buffers"
   puts $out "scan_enable_max_fanout $largest"
 
-  # legal placement, once detailed
-  if {$stage eq "detail_place"} {
+  # legal placement, from detailed placement on
+  if {$stage ne "global_place"} {
     set illegal [catch {check_placement -verbose -report_file_name $reports/${stage}_placement.rpt}]
     puts $out "placement_illegal $illegal"
   }

@@ -10,6 +10,11 @@ export COMMON_DIR := $(abspath $(LEVEL_DIR)/../common)
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT
 
+# Layout steps time setup at the slow corner and hold at the fast one.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
 # floorplan: 60% of the scan netlist, width over height 0.5
 export CORE_UTILIZATION = 60
 export CORE_ASPECT_RATIO = 2.0
@@ -41,3 +46,20 @@ export SCAN_MAX_FLOPS = 300
 export PRE_GLOBAL_PLACE_TCL = $(COMMON_DIR)/place_settings.tcl
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/global_place_reports.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/detail_place_reports.tcl
+
+# clock tree: the root gate at the clock pin, a tree of large buffers with bounded skew below it
+export PRE_CTS_TCL = $(LEVEL_DIR)/clock_tree.tcl
+export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
+  -root_buf BUFx12f_ASAP7_75t_L $(CTS_LIMITS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+
+# Hold is repaired 6 ps beyond zero at the fast corner: flat timing of the top reads hold inside
+# the tile 4 to 6 ps worse than the tile alone.
+export HOLD_SLACK_MARGIN = 6
+
+# routing on M2 to M5, cells filled
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/global_route_settings.tcl
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/global_route_reports.tcl
+export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/detail_route_reports.tcl
+export POST_FINAL_REPORT_TCL = $(COMMON_DIR)/final_reports.tcl

@@ -18,16 +18,19 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8}
+# The default arrays of the stack from M5 to M8 set its cuts closer than the deck allows, and across
+# a whole M8 strap its M6 landing would be 1.5 um tall, over the 0.64 um that M6 allows (M6.W.2):
+# four rows of cuts keep it under that.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 4
 # Vias of the default arrays between M8 and M9 stand too close for the deck.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # tiles: their M5 straps reach up to the mesh
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells nfp_tile -halo {2 2 2 2}
-add_pdn_connect -grid tiles -layers {M5 M8}
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 4
 
 # SRAMs: M5 straps over the M4 pins, up to the mesh
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeram_256x64 -halo {1 1 1 1}
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M8}
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 4
