@@ -32,10 +32,10 @@ ci-tile-units:
 
 # sign-off's function checks of both configurations, with mutants
 ci-bench-top:
-	signoff run signoff/nfp_top.toml -j $(CI_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci/nfp_top
+	signoff run signoff/nfp_top.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci/nfp_top
 
 ci-bench-tile:
-	signoff run signoff/nfp_tile.toml -j $(CI_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci/nfp_tile
+	signoff run signoff/nfp_tile.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci/nfp_tile
 
 # tile through global placement, its reports and the floorplan and scan targets
 ci-place-tile: ci-place
