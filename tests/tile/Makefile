@@ -17,9 +17,11 @@ VERILATOR := verilator --binary --timing --assert -j $(JOBS) -Wno-fatal -Wno-lin
 all: tile kernel
 
 $(BUILD)/tile/Vtile_tb: $(RTL) $(MODELS) tile_tb.sv
+	mkdir -p $(BUILD)
 	$(VERILATOR) --top-module tile_tb -Mdir $(BUILD)/tile $(MODELS) $(RTL) tile_tb.sv > $(BUILD)/tile_build.log
 
 $(BUILD)/kernel/Vkernel_tb: $(RTL) $(MODELS) kernel_tb.sv
+	mkdir -p $(BUILD)
 	$(VERILATOR) --top-module kernel_tb -Mdir $(BUILD)/kernel $(MODELS) $(RTL) kernel_tb.sv > $(BUILD)/kernel_build.log
 
 tile: $(BUILD)/tile/Vtile_tb
