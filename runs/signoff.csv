@@ -1,0 +1,23 @@
+name,figure,value
+nfp_tile,bench_allneighbors_hold_cycles,0
+nfp_tile,bench_allneighbors_pairs_per_kcycle,5366
+nfp_tile,bench_busy_end_ns,6799
+nfp_tile,bench_busy_start_ns,205
+nfp_tile,bench_clustered_hold_cycles,0
+nfp_tile,bench_clustered_pairs_per_kcycle,5343
+nfp_tile,bench_hold_cycles,0
+nfp_tile,bench_idle_end_ns,10875
+nfp_tile,bench_idle_start_ns,8675
+nfp_tile,bench_sweep_pairs_per_kcycle,5338
+nfp_tile,cell_area_um2,4236.5
+nfp_tile,core_area_um2,6478.65
+nfp_tile,die_area_um2,6852.83
+nfp_tile,excepted_endpoints,0
+nfp_tile,exceptions,2
+nfp_tile,hold_slack_ns,0.006119
+nfp_tile,period_ns,1
+nfp_tile,power_mw,7.04162
+nfp_tile,setup_slack_ns,0.032665
+nfp_tile,synth_cells,24670
+nfp_tile,timed_endpoints,16628
+nfp_tile,wire_length_um,124325
