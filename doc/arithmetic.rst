@@ -25,7 +25,7 @@ Rounding
 Every operation forms its exact result v and rounds it once, R24(v) into fp24 or R20(v) into fp20:
 
 1. v = 0 gives +0 (all bits zero).
-2. Otherwise take E = floor(log2 |v|) and N = round-half-even(|v| x 2^(F-E)). If N = 2^(F+1), halve N
+2. Otherwise take E = floor(log2 abs(v)) and N = round-half-even(abs(v) x 2^(F-E)). If N = 2^(F+1), halve N
    and add 1 to E.
 3. If E + 127 < 1 the result is +0 (flush to zero after rounding).
 4. If E + 127 > 255 the result saturates to e = 255, f all ones, with the sign of v.
@@ -80,14 +80,14 @@ g0 = g1 = +0. Otherwise let s have exponent field e and fraction f, E = e - 127
 (at most -1), odd = E mod 2 (0 or 1) and k = (E - odd) / 2. The power law is taken from k exactly and
 the rest from four tables of 64 segments each:
 
-========= =================================== ============= ==========================
-Table     Approximates, times 2^20            Segment index Offset u
-========= =================================== ============= ==========================
+========= =================================== =============== ==========
+Table     Approximates, times 2^20            Segment index   Offset u
+========= =================================== =============== ==========
 P0        M^-3/2, M = (1 + f/2^15) x 2^odd    {odd, f[14:10]} f[9:0]
 P1        M^-5/2                              {odd, f[14:10]} f[9:0]
-W         W(s)                                sfix[15:10]   sfix[9:0]
-H         2 s W'(s) - 3 W(s)                  sfix[15:10]   sfix[9:0]
-========= =================================== ============= ==========================
+W         W(s)                                sfix[15:10]     sfix[9:0]
+H         2 s W'(s) - 3 W(s)                  sfix[15:10]     sfix[9:0]
+========= =================================== =============== ==========
 
 Here sfix = floor(s x 2^16), an integer from 0 to 65535 (for E = -1 it is 2^15 + f, and each lower
 exponent shifts it one more place right). Segment i of the P tables covers M from 1 + i/32 (odd = 0)

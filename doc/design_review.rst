@@ -9,8 +9,8 @@ or the reason for none, and the test or run that covers it. S1 and S2 come from 
 the reset and crossing behaviour.
 
 A high severity means that a requirement fails or that the design cannot be built as planned. A
-medium severity means that a requirement is at risk or that a redesign is likely. Runs marked "not
-run yet" wait for the first full pass through layout and sign-off.
+medium severity means that a requirement is at risk or that a redesign is likely. The results in
+the last column are from the first full pass through layout and sign-off (runs r06 and r07).
 
 .. list-table::
    :header-rows: 1
@@ -58,8 +58,9 @@ run yet" wait for the first full pass through layout and sign-off.
      - high
      - Reset stages and ``clk_en`` registers are on ungated clocks, and every clock gate is forced
        on while its domain's reset is asserted.
-     - Four-state reset check from all-X with no traffic, and gate-level runs from random start
-       states. Not run yet.
+     - Four-state reset check from all-X with no traffic (``make check-xprop``: no unknown control
+       output in 400 cycles), and every bench run on the synthesized and routed netlists from three
+       random starts and all ones (sign-off's gatesim, 24 of 24 at both levels).
    * - R5
      - The register crossing lost or invented accesses on a reset of one side. A register reset
        after an odd number of accesses flipped the request toggle and caused a phantom access
@@ -107,7 +108,8 @@ run yet" wait for the first full pass through layout and sign-off.
      - FIFO words stay narrow (24 bits) and their depth is derived. The specification budgets the
        top's cells by block. A count that is still off is corrected in the specification, not met by
        padding or cutting logic.
-     - First synthesis of ``nfp_top``, with its cells reported by block.
+     - First synthesis of ``nfp_top``, with its cells reported by block (22,495 cells, the
+       specification's cell budget section).
    * - R10
      - As raised, an output with a 450 ps budget kept only about 25 ps for logic after 400 ps of
        insertion delay.
@@ -117,7 +119,8 @@ run yet" wait for the first full pass through layout and sign-off.
        within 30 ps of that mean. Kept is that logic after an output register loses the margin, so
        every top output comes straight from a register through a buffer, and ``s_axis_tready`` is
        registered with a two-entry skid buffer.
-     - Routed timing of the port paths at SS and FF, and sign-off's clocks check. Not run yet.
+     - Routed timing of the port paths at SS and FF and sign-off's clocks check, both passed at the
+       top (setup +26.4 ps, hold +7.8 ps, port-register skew 20.7 ps against 30 ps).
    * - R11
      - As raised, the tile's insertion delay was to be added to its input delays.
      - medium
@@ -126,8 +129,10 @@ run yet" wait for the first full pass through layout and sign-off.
        and that minimum delays must come from the FF corner, or about 135 inputs of each tile get
        needless hold buffers. The budgets now come from the repeated-wire estimate at 92 um with
        minimums from FF, and are refreshed from the tile's measured insertion delay.
-     - Flat timing across the hierarchy on the ``jb_``, ``cand_`` and ``drain_`` paths against the
-       tile's own slacks, and a count of hold buffers on tile inputs. Not run yet.
+     - Flat timing across the hierarchy (``make check-flat``): hold at FF +30.0 ps on ``jb_``, +19.4
+       ps on ``cand_`` and +35.1 ps on ``drain_``. The tile still has 290 hold buffers on 137 of its
+       143 input bits, so the minimum input delay of 20 ps is lower than the hub's real minimum and
+       stays open for refinement.
    * - S1
      - A configuration write just after the compute reset ended was acknowledged but never
        reached the compute domain.

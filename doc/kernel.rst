@@ -57,7 +57,7 @@ g0, relative                    8.34e-5   W > 0.1
 g1, relative                    2.77e-4   W > 0.1
 =============================== ========= ========= =========
 
-Most of the error of W comes from the truncation of s to the 16 bits of sfix, about 2^-17 |W'|,
+Most of the error of W comes from the truncation of s to the 16 bits of sfix, about 2^-17 times the magnitude of W',
 and not from the fit. It peaks near s = 0.2, where W' is steepest. Close to the cutoff, W falls to
 1e-3 and one step of 2^-20 is then about 1e-3 of W, which sets the worst relative error of g0
 (at s = 0.859). Inside r_in (s < 0.01) W is exact to a few units and g0 is within 2.3e-5. The

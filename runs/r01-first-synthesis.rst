@@ -1,17 +1,11 @@
 r01: first synthesis and the sizing parameter
-=============================================
-
-The tile was synthesized at the slow corner (SS, 0.63 V, 100 C) with LVT and SLVT cells, scan-able
-flops and the instantiated clock gates, for each value of ``I_SLOTS`` the plan allows. The RTL was
-the state of the tile commit; only ``I_SLOTS`` in the shared package differed between the runs.
-
-========== ============ =========== ==========================================
+=========== =========== =========== =====================================
 ``I_SLOTS`` Tile cells  Tile flops  Note
-========== ============ =========== ==========================================
-1          22,738       3,463
-2          24,670       4,064       planned value, kept
-3          25,946       4,689
-========== ============ =========== ==========================================
+=========== =========== =========== =====================================
+1           22,738      3,463
+2           24,670      4,064       planned value, kept
+3           25,946      4,689
+=========== =========== =========== =====================================
 
 The requirements count about 28,000 placed cells a tile. With two slots the tile had 28,276 cells
 once placed, clock tree, hold buffers and routing repair included (run r03), which is nearest

@@ -16,6 +16,17 @@ r03   nfp_tile   routed, GDS       0 (+17.6) 0         +5.6      303        0   
 r04   nfp_top    routed, GDS       0 (+31.1) 0         +7.5      0          0     see r04
 r05   nfp_tile   routed, GDS       0 (+21.8) 0         +5.2      261        0     28,276 (65.1%)
 r05   nfp_top    routed, GDS       0 (+10.1) 0         +10.0     0          0     47,049
+r07   nfp_tile   sign-off, PASS    0 (+32.7) 0         +6.1      218        0     28,853 (66.0%)
+r07   nfp_top    sign-off          0 (+26.4) 0         +7.8      2          0     46,303
 ===== ========== ================= ========= ========= ========= ========== ===== ==================
 
 A positive figure in brackets is the worst slack where no path fails.
+
+Rows r07 are sign-off's own figures on extracted parasitics, one corner a session.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that keeps the hub's clock on for the end-of-sweep clear (run
+r06). Coverage runs in CI from then on. A later RTL change needs a reason from a report, a review
+finding or a failing test, and names it in its record.
