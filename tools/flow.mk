@@ -177,3 +177,27 @@ eqcheck-nfp_tile: $(BUILD)/nfp_tile/global_place/3_3_place_gp.odb
 	  "report_json: report.json" \
 	  "budget_wall_s: 900" > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+
+# Hand-off views of the top for chip integration: GDS, LEF, Liberty at SS, TT and FF (one session
+# a corner, constraints without the inputs' driving cell), netlist, SPEF and the SDC of each mode.
+HANDOFF := $(BUILD)/handoff
+handoff_session = DATABASE=$(abspath $(BUILD)/nfp_top/final/6_final.odb) SPEF=$(abspath $(BUILD)/nfp_top/final/6_final.spef) \
+  VIEW_SDC=$(abspath $(HANDOFF)/views.sdc) VIEW=$(1) VIEW_FILE=$(abspath $(HANDOFF)/$(2)) LIB_FILES='$(3)' \
+  $(LAYPNR) -exit -no_init $(abspath flow/common/views.tcl) > $(HANDOFF)/$(basename $(2)).log 2>&1 \
+  || { tail $(HANDOFF)/$(basename $(2)).log; exit 1; }
+
+.PHONY: handoff
+handoff: final-nfp_top $(TILE_VIEW_FILES)
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	grep -v '^ *set_driving_cell' constraints/nfp_top/func.sdc > $(HANDOFF)/views.sdc
+	$(call handoff_session,abstract,nfp_top.lef,$(SLOW_LIBS) $(SRAM_LIB) $(TILE_VIEWS)/nfp_tile_ss.lib)
+	$(call handoff_session,timing,nfp_top_ss.lib,$(SLOW_LIBS) $(SRAM_LIB) $(TILE_VIEWS)/nfp_tile_ss.lib)
+	$(call handoff_session,timing,nfp_top_tt.lib,$(TYPICAL_LIBS) $(SRAM_LIB) $(TILE_VIEWS)/nfp_tile_tt.lib)
+	$(call handoff_session,timing,nfp_top_ff.lib,$(FAST_LIBS) $(SRAM_LIB) $(TILE_VIEWS)/nfp_tile_ff.lib)
+	cp $(BUILD)/nfp_top/final/nfp_top.gds $(BUILD)/nfp_top/final/nfp_top.v $(BUILD)/nfp_top/final/nfp_top.spef $(HANDOFF)/
+	cp $(BUILD)/nfp_tile/final/nfp_tile.gds $(BUILD)/nfp_tile/final/nfp_tile.v $(BUILD)/nfp_tile/final/nfp_tile.spef $(HANDOFF)/
+	cp $(TILE_VIEW_FILES) $(HANDOFF)/
+	cp constraints/nfp_top/func.sdc $(HANDOFF)/nfp_top_func.sdc
+	cp constraints/nfp_top/shift.sdc $(HANDOFF)/nfp_top_shift.sdc
+	cp flow/nfp_tile/bit_slices.tcl $(HANDOFF)/
+	ls -l $(HANDOFF)
