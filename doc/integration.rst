@@ -20,14 +20,19 @@ SPEF              extracted parasitics of the top and of the tile
 SDC               ``constraints/nfp_top/func.sdc`` and ``constraints/nfp_top/shift.sdc``
 ================= ================================================================================
 
+``make handoff`` writes all of them to ``build/handoff``, with the tile's own views beside the
+top's. Each Liberty file is written in a session of its one corner, from the functional
+constraints without the inputs' driving cell.
+
 The SRAM model has a typical view only. Paths through the SRAMs are timed with a derate of 10% on
-the SRAM's own delays, and their figures are estimates.
+the SRAM's own delays, and their figures are estimates; the top's SS and FF Liberty files carry the
+SRAM's typical timing too.
 
 Outline and pins
 ----------------
 
-The macro is a 2:1 rectangle of about 588 x 294 um. Its final size is fixed from the routed tile,
-and the LEF gives it. Signals use M1 to M7 and the power grid uses M8 and M9, so the chip routes
+The macro is a 2:1 rectangle of 615.6 x 308.88 um, fixed from the routed tile (58.752 x 116.64
+um), and the LEF gives it. Signals use M1 to M7 and the power grid uses M8 and M9, so the chip routes
 around the macro.
 
 ============ ========================================================================================
