@@ -33,8 +33,15 @@ The top's failures and what followed:
   allowed, with the reason, in the top's configuration.
 * ``levels``: the tile's run of that pass said FAIL on ``record`` alone; the tile's recorded run
   now says PASS.
-* ``record``: the top had no row yet; a whole run with ``--record`` was started on the same
-  layout.
+* ``record``: the top had no row yet.
+
+A second whole run of the top with ``--record``, on the same layout (rebuilt byte for byte) and
+with the tile's recorded PASS beside it, gave:
+
+.. code-block:: text
+
+   SIGNOFF OPEN nfp_top (not signed off): 28 passed; open: mutants; not applicable: frozen,
+   antenna, rebuilt, faults, record
 * ``mutants``: 24 of 30 caught, listed in ``signoff/pending`` with the survivors' reasons.
 
 The top's IR drop of 1.49% leaves almost no margin to its share of 1.5%. It rose from 0.41% once
