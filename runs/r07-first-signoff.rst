@@ -35,6 +35,8 @@ The top's failures and what followed:
   now says PASS.
 * ``record``: the top had no row yet.
 
+* ``mutants``: 24 of 30 caught, listed in ``signoff/pending`` with the survivors' reasons.
+
 A second whole run of the top with ``--record``, on the same layout (rebuilt byte for byte) and
 with the tile's recorded PASS beside it, gave:
 
@@ -42,7 +44,6 @@ with the tile's recorded PASS beside it, gave:
 
    SIGNOFF OPEN nfp_top (not signed off): 28 passed; open: mutants; not applicable: frozen,
    antenna, rebuilt, faults, record
-* ``mutants``: 24 of 30 caught, listed in ``signoff/pending`` with the survivors' reasons.
 
 The top's IR drop of 1.49% leaves almost no margin to its share of 1.5%. It rose from 0.41% once
 the tiles' own power was counted at the top (26.8 mW without it). A drop this close to the limit
