@@ -21,3 +21,8 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline at the specification's 60% utilization and width over height 0.5
+[[goal]]
+figure = "die_area_um2"
+max = 7000

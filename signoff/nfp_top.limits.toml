@@ -72,3 +72,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_sweep_pairs_per_kcycle"
 min = 5300
+
+# 2:1 outline from sixteen tiles at 60% utilization and channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 192000
