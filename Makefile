@@ -141,15 +141,58 @@ check-place: $(BUILD)/nfp_tile/place/3_place.odb $(BUILD)/nfp_top/place/3_place.
 	tclsh flow/common/check_reports.tcl $(BUILD)/nfp_tile place
 	tclsh flow/common/check_reports.tcl $(BUILD)/nfp_top place
 
-# Sign-off of every level from a clean build, the tile first: the top reads the tile's views and
-# GDS, and its check of levels reads the tile's run. Both levels run even when the first fails.
-.PHONY: layout signoff
+# Sign-off of every level, then the project's own checks; the design is signed off only when all
+# of them pass. The tile's run can go beside the top's layout under make -j, and the top's check of
+# levels reads the tile's report in the folder beside its own. Each part runs even when another
+# fails, and the target then fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_DIR := $(BUILD)/signoff
+SIGNOFF_ARGS ?=
+
+.PHONY: layout signoff signoff-nfp_tile signoff-nfp_top signoff-checks
 layout: final-nfp_tile views-nfp_tile final-nfp_top routed_picture-nfp_tile routed_picture-nfp_top
 
-signoff: layout
+signoff-nfp_tile: final-nfp_tile views-nfp_tile
+	@mkdir -p $(SIGNOFF_DIR)
+	signoff run signoff/nfp_tile.toml -j $(THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_DIR)/nfp_tile.log 2>&1; \
+	  echo $$? > $(SIGNOFF_DIR)/nfp_tile.status; tail -3 $(SIGNOFF_DIR)/nfp_tile.log
+
+signoff-nfp_top: layout signoff-nfp_tile
+	signoff run signoff/nfp_top.toml -j $(THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_DIR)/nfp_top.log 2>&1; \
+	  echo $$? > $(SIGNOFF_DIR)/nfp_top.status; tail -3 $(SIGNOFF_DIR)/nfp_top.log
+
+signoff-checks: layout
+	@mkdir -p $(SIGNOFF_DIR)
+	$(MAKE) --no-print-directory -k checks check-floorplan > $(SIGNOFF_DIR)/checks.log 2>&1; \
+	  echo $$? > $(SIGNOFF_DIR)/checks.status; grep -E '^(PASS|FAIL)' $(SIGNOFF_DIR)/checks.log; true
+
+signoff: signoff-nfp_tile signoff-nfp_top signoff-checks
+	@status=0; \
+	for part in nfp_tile nfp_top checks; do \
+	  result=$$(cat $(SIGNOFF_DIR)/$$part.status 2>/dev/null || echo missing); \
+	  if [ "$$result" = 0 ]; then echo "PASS $$part"; else echo "FAIL $$part ($$result)"; status=1; fi; \
+	done; \
+	exit $$status
+
+# Floorplan, scan and bit-slice targets of each routed level
+FLOORPLAN_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+TOP_CHAINS := $(shell python3 -c "import re; text = open('rtl/nfp_pkg.sv').read(); \
+  print(sum(int(n) for n in re.findall(r'SCAN_TOP_(?:CORE|REG)_CHAINS = (\d+);', text)))")
+TILE_CHAINS_AT_TOP := $(shell python3 -c "import re; text = open('rtl/nfp_pkg.sv').read(); \
+  print(int(re.search(r'SCAN_TILE_CHAINS = (\d+);', text)[1]) * int(re.search(r'TILES = (\d+);', text)[1]))")
+
+.PHONY: check-floorplan
+check-floorplan: $(BUILD)/nfp_tile/final/nfp_tile.gds $(BUILD)/nfp_top/final/nfp_top.gds
+	@mkdir -p $(BUILD)/checks/floorplan
 	status=0; \
-	signoff run signoff/nfp_tile.toml -j $(THREADS) || status=1; \
-	signoff run signoff/nfp_top.toml -j $(THREADS) || status=1; \
+	LEVEL=nfp_tile DEF=$(BUILD)/nfp_tile/final/nfp_tile.def LEF_FILES='$(FLOORPLAN_LEFS)' CONFIG=flow/nfp_tile/config.mk \
+	  SCAN_CHAINS=$(TILE_CHAINS) SITES=$(BUILD)/nfp_tile/final/bit_slices.txt \
+	  openroad -exit -no_init checks/floorplan.tcl > $(BUILD)/checks/floorplan/nfp_tile.log 2>&1 || status=1; \
+	LEVEL=nfp_top DEF=$(BUILD)/nfp_top/final/nfp_top.def CONFIG=flow/nfp_top/config.mk \
+	  SCAN_CHAINS=$(TOP_CHAINS) SCAN_FIRST=$(TILE_CHAINS_AT_TOP) \
+	  LEF_FILES='$(FLOORPLAN_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TILE_VIEWS)/nfp_tile.lef' \
+	  openroad -exit -no_init checks/floorplan.tcl > $(BUILD)/checks/floorplan/nfp_top.log 2>&1 || status=1; \
+	grep -hE '^(PASS|FAIL|INFO)' $(BUILD)/checks/floorplan/nfp_tile.log $(BUILD)/checks/floorplan/nfp_top.log; \
 	exit $$status
 
 .PHONY: clean-layout

@@ -1,7 +1,7 @@
 # Placed design against the floorplan and scan targets of the requirements
 # Environment: LEVEL (nfp_tile or nfp_top), DEF, LEF_FILES, CONFIG (the level's config.mk),
-# SCAN_CHAINS (chains expected on the level's own scan ports), optional SITES (scripted sites of the
-# bit-slice registers) and SLICE_SHARE.
+# SCAN_CHAINS (chains expected on the level's own scan ports), optional SCAN_FIRST (index of the
+# first of them, 0 unless set), SITES (scripted sites of the bit-slice registers) and SLICE_SHARE.
 
 set failures 0
 proc verdict {name passed detail} {
@@ -268,11 +268,15 @@ proc scan_successor {net} {
 }
 
 set expected [need SCAN_CHAINS]
+set first 0
+if {[info exists ::env(SCAN_FIRST)] && $::env(SCAN_FIRST) ne ""} {
+  set first $::env(SCAN_FIRST)
+}
 set chains 0
 set problems {}
 set seen [dict create]
 set longest 0
-for {set chain 0} {$chain < $expected} {incr chain} {
+for {set chain $first} {$chain < $first + $expected} {incr chain} {
   set port [$block findBTerm "scan_in\[$chain\]"]
   if {$port eq "NULL"} {
     lappend problems "scan_in\[$chain\] missing"
