@@ -59,6 +59,24 @@ foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
   if {![get_property $pin is_port]} { dict set port_registers [get_full_name [$pin instance]] 1 }
 }
 
+# clock pins of the macros (tiles and SRAMs at the top), by master
+set macro_times {}
+foreach cell [get_cells *] {
+  set master [get_property [get_property $cell liberty_cell] name]
+  if {[string match *_ASAP7_* $master]} continue
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {![get_property $pin is_clock]} continue
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late eq "" || $early eq ""} continue
+    dict lappend macro_times $master [expr {($late + $early) / 2.0}]
+  }
+}
+dict for {master times} $macro_times {
+  puts [format "INFO skew %s %s: %d clock pins of %s, arrival %.1f to %.1f ps" $level $corner \
+    [llength $times] $master [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
 set failures 0
 foreach clock [all_clocks] {
   set name [get_name $clock]

@@ -323,18 +323,43 @@ from its measured insertion delay, and flat timing across the hierarchy checks t
 Clocks
 ------
 
-``clk_core`` enters at the west edge at the middle of the spine. The top's tree is a trunk along the
-spine on M6 and M7 with a non-default rule, tapped once for each end zone and each hub. Each tap feeds
-the hub's flops, its SRAM's clock pin and its four tiles' ``clk_core`` pins. The SRAM clock pins are
-hung on the register tree after the trunk is built, so that the SRAMs are not clocked ahead of the
-logic around them.
+``clk_core`` enters at the west edge at the middle of the spine. The tree builder builds the top's
+tree from that port, with clock wires estimated on M5, buffers of BUFx12f, BUFx8 and BUFx4f, and its
+skew bounded at 25 ps. Its sinks are the top's registers and clock gates and the sixteen tiles'
+``clk_core`` pins. The tile's timing view states its insertion delay, and the tree builder balances
+each tile pin against it, so that the tile's registers and the hub's registers see the same edge.
+The tile's pin, and the root clock gate right behind it, are therefore clocked early by that
+insertion delay. The enable of the root gate comes from a hub flop on the late clock, so its path is
+short by the same amount. That flop is placed beside the tile's pins and sits on an ungated clock,
+and its budget is derived under Tile port budgets.
 
-A tile's clock pin is balanced against the tile's own insertion delay, so that the tile's registers
-and the hub's registers see the same edge. The tile's pin, and the root clock gate right behind it,
-are therefore clocked early by that insertion delay. Our estimate is 150 to 250 ps, and we refresh
-it from the tile's built tree. The enable of the root gate comes from a hub flop on the late clock,
-so its path is short by the same amount. That flop is placed beside the tile's pins and sits on an
-ungated clock, and its budget is derived under Tile port budgets.
+The tree builder would put the SRAMs on the same macro tree as the tiles, and it then clocked an SRAM
+well ahead of the hub registers around it. Each SRAM's clock pin is therefore taken off the clock net
+before the tree is built. Afterwards it gets a copy of the leaf buffer of the register nearest to it,
+placed beside the pin and driven from the net one level above that leaf, so the SRAM is clocked as
+its neighbours are.
+
+========================= ======================= ======================= =====================
+Clock arrival             SS                      FF                      Run
+========================= ======================= ======================= =====================
+Tile ``clk_core`` pins    252.5 to 267.3 ps       171.4 to 180.9 ps       r07
+Tile registers, from pin  236.1 to 253.2 ps       137.0 to 149.6 ps       r07
+Top registers             485.1 to 523.1 ps       305.3 to 330.0 ps       r07
+SRAM clock pins           496.1 to 515.4 ps       309.7 to 322.1 ps       r07
+``clk_reg`` registers     57.2 to 59.5 ps         32.9 to 35.4 ps         r07
+========================= ======================= ======================= =====================
+
+The arrivals are taken midway between early and late, on the routed views with their extracted
+parasitics, by the project's skew check. The mean at the top's ``clk_core`` registers is 509.9 ps at
+SS, and a tile's registers, at its pin's arrival plus its own mean of 243.2 ps, arrive at 495.7 to
+510.5 ps, within 15 ps of it.
+
+The plan had a designed trunk along the spine on M6 and M7 with a non-default rule, tapped once for
+each end zone and each hub. It was tried twice (run r04) and set aside. Below each tap the registers
+had to wait for the tiles' insertion delay, and each gated net was built apart, so the registers
+within a tap spread widely. The mean register latency was 760 ps against 680 ps from the tree
+builder, and over 8,400 hold misses were left against about 3,500, more than hold repair could
+take. The tree builder's tree passed every clock check of sign-off.
 
 Port budgets at both levels count from the mean clock arrival at that level's registers, so the
 insertion delay cancels. Sign-off holds the port registers within 30 ps of that mean on ASAP7. The
