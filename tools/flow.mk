@@ -179,7 +179,8 @@ eqcheck-nfp_tile: $(BUILD)/nfp_tile/global_place/3_3_place_gp.odb
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
 
 # Hand-off views of the top for chip integration: GDS, LEF, Liberty at SS, TT and FF (one session
-# a corner, constraints without the inputs' driving cell), netlist, SPEF and the SDC of each mode.
+# a corner, constraints without the inputs' driving cell), netlist, the SDC of each mode, and the SPEF
+# of each corner as the sign-off run extracted it, so make signoff comes first.
 HANDOFF := $(BUILD)/handoff
 handoff_session = DATABASE=$(abspath $(BUILD)/nfp_top/final/6_final.odb) SPEF=$(abspath $(BUILD)/nfp_top/final/6_final.spef) \
   VIEW_SDC=$(abspath $(HANDOFF)/views.sdc) VIEW=$(1) VIEW_FILE=$(abspath $(HANDOFF)/$(2)) LIB_FILES='$(3)' \
@@ -194,10 +195,14 @@ handoff: final-nfp_top $(TILE_VIEW_FILES)
 	$(call handoff_session,timing,nfp_top_ss.lib,$(SLOW_LIBS) $(SRAM_LIB) $(TILE_VIEWS)/nfp_tile_ss.lib)
 	$(call handoff_session,timing,nfp_top_tt.lib,$(TYPICAL_LIBS) $(SRAM_LIB) $(TILE_VIEWS)/nfp_tile_tt.lib)
 	$(call handoff_session,timing,nfp_top_ff.lib,$(FAST_LIBS) $(SRAM_LIB) $(TILE_VIEWS)/nfp_tile_ff.lib)
-	cp $(BUILD)/nfp_top/final/nfp_top.gds $(BUILD)/nfp_top/final/nfp_top.v $(BUILD)/nfp_top/final/nfp_top.spef $(HANDOFF)/
-	cp $(BUILD)/nfp_tile/final/nfp_tile.gds $(BUILD)/nfp_tile/final/nfp_tile.v $(BUILD)/nfp_tile/final/nfp_tile.spef $(HANDOFF)/
+	cp $(BUILD)/nfp_top/final/nfp_top.gds $(BUILD)/nfp_top/final/nfp_top.v $(HANDOFF)/
+	cp $(BUILD)/nfp_tile/final/nfp_tile.gds $(BUILD)/nfp_tile/final/nfp_tile.v $(HANDOFF)/
 	cp $(TILE_VIEW_FILES) $(HANDOFF)/
-	cp constraints/nfp_top/func.sdc $(HANDOFF)/nfp_top_func.sdc
-	cp constraints/nfp_top/shift.sdc $(HANDOFF)/nfp_top_shift.sdc
+	for level in $(LEVELS); do \
+	  for corner in SS TT FF; do \
+	    cp $(SIGNOFF_DIR)/$$level/parasitics/$$corner.spef $(HANDOFF)/$${level}_$$(echo $$corner | tr A-Z a-z).spef || exit 1; \
+	  done; \
+	  for mode in func shift; do cp constraints/$$level/$$mode.sdc $(HANDOFF)/$${level}_$$mode.sdc; done; \
+	done
 	cp flow/nfp_tile/bit_slices.tcl $(HANDOFF)/
 	ls -l $(HANDOFF)
