@@ -128,7 +128,7 @@ check-power: $(CELL_MODELS) $(call VIEWS,nfp_tile) $(call VIEWS,nfp_top)
 
 # flat timing of the top with the tiles as their netlists, each mode and corner in its own session
 FLAT_DIR := $(CHECKS)/flat
-flat_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(CHECK_FF_LIBS)) $(SRAM_LIB)
+flat_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(CHECK_FF_LIBS),$(CHECK_TT_LIBS))) $(SRAM_LIB)
 
 .PHONY: check-flat
 check-flat: $(call VIEWS,nfp_tile) $(call VIEWS,nfp_top)
@@ -150,13 +150,13 @@ check-flat: $(call VIEWS,nfp_tile) $(call VIEWS,nfp_top)
 	python3 checks/hold_buffers.py $(call VIEWS,nfp_tile) || status=1; \
 	exit $$status
 
-# clock skew of each level at the slow and the fast corner
+# clock skew of each level at the slow, typical and fast corners
 SKEW_DIR := $(CHECKS)/skew
 
 .PHONY: check-skew
 check-skew: $(call VIEWS,nfp_tile) $(call VIEWS,nfp_top)
 	rm -rf $(SKEW_DIR) && mkdir -p $(SKEW_DIR)
-	$(foreach level,$(LEVELS),$(foreach corner,slow fast,\
+	$(foreach level,$(LEVELS),$(foreach corner,slow typical fast,\
 	  { LEVEL=$(level) CORNER=$(corner) \
 	    LIB_FILES='$(call flat_libs,$(corner)) $(if $(filter nfp_top,$(level)),$(call tile_lib,$(corner)))' \
 	    NETLIST=$(call VIEWS,$(level)) SPEF=$(CHECKS)/views/$(level)/$(level).spef SDC=constraints/$(level)/func.sdc \
@@ -165,7 +165,7 @@ check-skew: $(call VIEWS,nfp_tile) $(call VIEWS,nfp_top)
 	    > $(SKEW_DIR)/$(level)_$(corner).log 2>&1; echo $$? > $(SKEW_DIR)/$(level)_$(corner).status; } &)) \
 	wait
 	status=0; \
-	for run in nfp_tile_slow nfp_tile_fast nfp_top_slow nfp_top_fast; do \
+	for run in $(foreach level,$(LEVELS),$(foreach corner,slow typical fast,$(level)_$(corner))); do \
 	  grep -E '^(PASS|FAIL|INFO)' $(SKEW_DIR)/$$run.log; \
 	  test "$$(cat $(SKEW_DIR)/$$run.status)" = 0 || status=1; \
 	done; \
