@@ -24,9 +24,21 @@ j record every six cycles, and the stream input is busy for three beats out of s
 Across the macro that gives 16 tiles x 2 pairs every 6 cycles, which is 16 pairs every 3 cycles or
 5.33 pairs a cycle. At 1.0 GHz this is 5.33 G pairs/s. As an example, a sweep of 32 i records and
 1,000 j records has a j phase of 6,000 cycles for 32,000 pairs, which is 5,333 pairs a kilocycle.
-The testbench's workload run measures this figure over the j phase, and the target is at least
-5,300 pairs a kilocycle. The margin of 33 covers the hub skew and the few cycles in which the
-ingress holds for a full candidate FIFO.
+The target is at least 5,300 pairs a kilocycle, which the testbench's workload run measures at the
+particle port. Its window starts at a beat of a j record that had to wait for ``s_axis_tready`` and
+ends at the beat in the same place of the end record, which must also have waited. The ingress
+buffers are full at both ends, so the window lasts exactly as long as the issue of the j records
+inside it, and each of those records counts one pair for every loaded i-particle. The margin of 33
+covers the few cycles in which the ingress holds for a full candidate FIFO.
+
+Inside the macro, a sweep's pairs run from the first beat of its first j record at a tile's ``jb_``
+pins to the last end marker at the tiles' ``cand_`` pins, which a tile sends after its last
+accumulator update. That window also holds the hub skew and one pass through the tile pipeline, so a
+short sweep shows a lower rate over it. Two latencies lie outside both windows and are reported on
+their own: the fill latency, from the acceptance of the first beat of the first j record at the port
+to that beat at the first tiles' ``jb_`` pins, and the flush latency, from the last end marker to the
+acceptance of the sweep's last result beat. The testbench measures these at the tiles' pins in RTL
+runs only, because the sign-off runs of the testbench also simulate netlists and see the ports alone.
 
 An end record closes the sweep. Once it has passed every tile pipeline and every list manager has
 written its last entries, the drain reads each i-particle's six accumulators and its list and sends

@@ -355,6 +355,31 @@ def two_sweeps():
     return case
 
 
+def odd_lists():
+    """Two sweeps in which every i-particle has an odd list length, 45 and then 63.
+
+    Each list then ends in a half-filled word, so every step of each list manager's closing walk
+    writes two words, one from each lane, and the walk must wait for room in the write queue."""
+    rng = random.Random(1010)
+    case = Case("odd_lists", r_out=1.25, threshold=2.0 ** 20)
+    ids = indices(rng, 64 + 108)
+    centre = [0.6, 1.4, -0.9]
+    first = [make(rng, ids[n], inside(rng, centre, 1.5), case.r_out) for n in range(32)]
+    second = [make(rng, ids[32 + n], inside(rng, centre, 1.5), case.r_out) for n in range(32)]
+    j_particles = [make(rng, ids[64 + n], inside(rng, centre, 1.5), case.r_out) for n in range(108)]
+
+    case.i(first)
+    case.j(j_particles[:45])
+    case.end()
+    case.i(second)
+    case.j(j_particles[45:])
+    case.end()
+
+    assert neighbor_counts(first, j_particles[:45], case.scale, case.threshold) == [45] * 32
+    assert neighbor_counts(second, j_particles[45:], case.scale, case.threshold) == [63] * 32
+    return case
+
+
 # spread: rounding corners in every tile
 #
 # The i-particles sit at four sites, eight at each, and the eight of a site belong to eight different
@@ -885,7 +910,8 @@ def main():
     print("%-14s %8s %10s %10s" % ("case", "records", "beats in", "beats out"))
     basic_case = basic()
     results = [basic_case.write(), basic_case.write(list_enable=False, name="basic_nolist")]
-    for builder in (lists, workload, clustered, allneighbors, config_mid, protocol, partial, two_sweeps, spread):
+    for builder in (lists, workload, clustered, allneighbors, config_mid, protocol, partial, two_sweeps, spread,
+                    odd_lists):
         results.append(builder().write())
     for name, beats_in, beats_out, macro in results:
         print("%-14s %8d %10d %10d" % (name, beats_in // 3, beats_in, beats_out))

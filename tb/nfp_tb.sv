@@ -125,6 +125,15 @@ module nfp_tb;
   real first_j_ns;
   real end_ns;
   bit expect_overflow;
+
+  // paced window of the j phase
+  bit offer_held;
+  bit window_open;
+  int window_position;
+  longint window_start_cycle;
+  int window_start_j;
+  longint window_span;
+  longint window_pairs;
   nfp_case cases[string];
 
   // reset histories, in clock edges
@@ -238,8 +247,24 @@ module nfp_tb;
           else fail("bench withdrew or changed an s_axis beat");
       end
 
+      // A beat that waits for s_axis_tready finds the ingress buffers full, so its acceptance follows
+      // the issue of an earlier record by a fixed number of cycles.
+      if (s_axis_tvalid && !s_axis_tready && rst_core_n && !quiet && !source_probe)
+        offer_held = 1'b1;
+
       // stream in
       if (s_axis_tvalid && s_axis_tready && rst_core_n && !quiet) begin
+        bit paced;
+        int position;
+        logic [3:0] kind;
+        int i_before;
+        int j_before;
+        paced = offer_held;
+        offer_held = 1'b0;
+        position = parser.position;
+        kind = position == 0 ? s_axis_tdata[115:112] : parser.kind;
+        i_before = parser.i_records;
+        j_before = parser.j_records;
         accepted_beats++;
         source_taken = 1'b1;
         if (drain_records > 0)
@@ -255,10 +280,28 @@ module nfp_tb;
         if (events & EVENT_FIRST_J) begin
           first_j_cycle = cycle;
           first_j_ns = $realtime;
+          window_open = 1'b0;
+          window_span = 0;
+          window_pairs = 0;
         end
         if (events & EVENT_END) begin
           end_cycle = cycle;
           end_ns = $realtime;
+        end
+
+        // paced window: from a waiting beat of a j record to the beat at the same place of the end record
+        if (paced && !window_open && window_span == 0 && parser.cfg_taken && kind == KIND_J) begin
+          window_open = 1'b1;
+          window_position = position;
+          window_start_cycle = cycle;
+          window_start_j = j_before;
+        end
+        if (window_open && parser.cfg_taken && kind == KIND_END && position == window_position) begin
+          if (paced) begin
+            window_span = cycle - window_start_cycle;
+            window_pairs = longint'(i_before) * (j_before - window_start_j);
+          end
+          window_open = 1'b0;
         end
         if (events & EVENT_SWEEP_DONE)
           drain_records += parser.last_results;
@@ -492,6 +535,8 @@ module nfp_tb;
     parser.clear();
     expect_overflow = 1'b0;
     result_beat_in_record = 0;
+    offer_held = 1'b0;
+    window_open = 1'b0;
   endfunction
 
   // Compute reset of the given length. During it a beat is offered on s_axis and m_axis_tready
@@ -705,19 +750,23 @@ module nfp_tb;
       parser.nocfg_error = 1'b0;
   endtask
 
-  // Pairs a kilocycle over the j phase of the last sweep, and its hold cycles.
+  // Pairs a kilocycle of the last sweep over its paced window, and its hold cycles. The window runs
+  // from the first j record whose first beat waited for s_axis_tready to the end record, which must
+  // also have waited. The ingress buffers are full at both ends, so the window equals the issue time
+  // of the records in it, and buffering can't shorten it.
   task automatic report_throughput(string prefix, bit enforce);
     longint span;
-    longint pairs;
     longint rate;
     logic [31:0] hold;
 
     span = end_cycle - first_j_cycle;
-    pairs = longint'(PARTICLES) * parser.last_j_records;
-    rate = span > 0 ? pairs * 1000 / span : 0;
+    rate = window_span > 0 ? window_pairs * 1000 / window_span : 0;
     reg_read(ADDR_HOLD_CYCLES, hold);
-    $display("%s: %0d j records, %0d pairs in %0d cycles, %0d hold cycles", prefix,
-             parser.last_j_records, pairs, span, hold);
+    $display("%s: %0d j records in %0d cycles at the port; paced window %0d pairs in %0d cycles; %0d hold cycles",
+             prefix, parser.last_j_records, span, window_pairs, window_span, hold);
+    if (window_span == 0)
+      fail($sformatf("%s: no paced window, the first j records or the end record never waited for s_axis_tready",
+                     prefix));
     if (prefix == "workload") begin
       $display("FIGURE sweep_pairs_per_kcycle %0d", rate);
       $display("FIGURE hold_cycles %0d", hold);
@@ -774,6 +823,8 @@ module nfp_tb;
     check_registers("two_sweeps");
     run_case("spread");
     check_registers("spread");
+    run_case("odd_lists");
+    check_registers("odd_lists");
 
     // the list-free form of basic must equal the basic_nolist case
     basic = get_case("basic");
@@ -1197,6 +1248,13 @@ module nfp_tb;
     first_j_ns = 0.0;
     end_ns = 0.0;
     expect_overflow = 1'b0;
+    offer_held = 1'b0;
+    window_open = 1'b0;
+    window_position = 0;
+    window_start_cycle = 0;
+    window_start_j = 0;
+    window_span = 0;
+    window_pairs = 0;
     core_low_run = 0;
     core_high_run = 0;
     core_last_run = 0;

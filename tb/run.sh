@@ -38,7 +38,8 @@ else
   done
   design+=(tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_L.sv)
 fi
-bench=(tb/nfp_tb_pkg.sv tb/nfp_tb.sv)
+# The probe binds into the tiles and is kept out of the sign-off runs, which also simulate netlists.
+bench=(tb/nfp_tb_pkg.sv tb/nfp_tb.sv tb/nfp_tb_probe.sv)
 
 mkdir -p "$build/logs"
 verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
