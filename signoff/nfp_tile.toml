@@ -33,12 +33,12 @@ driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = "jb_*"
-input_ns = [0.020, 0.200]
+input_ns = [0.034, 0.200]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = "drain_addr"
-input_ns = [0.020, 0.200]
+input_ns = [0.039, 0.200]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
