@@ -1,7 +1,10 @@
 # Datapath registers in bit-ordered columns in the lower third of the tile
 # Each 64-bit word of a register in SLICE_REGISTERS gets a column, bit 0 in the lowest row, next to
-# the pins. Words share a column on alternate rows where the lower third has two rows a bit. The
-# flops are fixed there before placement; their sites go to bit_slices.txt for the later check.
+# the pins. Where the lower third has two rows a bit, two words share a column side by side in the
+# first row of each bit and the second row stays free of slice flops: a scan flop blocks M2 over
+# its width, and the free rows let horizontal M2 wires cross the column instead of climbing to M4
+# (global-route overflow in these columns, run r07). The flops are fixed there before placement;
+# their sites go to bit_slices.txt for the later check.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
@@ -77,13 +80,14 @@ foreach word $order {
   set phase [expr {$index % $rows_per_bit}]
   set center [expr {[$core xMin] + ($column + 0.5) * $pitch}]
   foreach {bit inst} [dict get $words $word] {
-    set row [lindex $rows [expr {$bit * $rows_per_bit + $phase}]]
+    set row [lindex $rows [expr {$bit * $rows_per_bit}]]
     set y [[$row getBBox] yMin]
     set origin [[$row getBBox] xMin]
     set width [[$inst getMaster] getWidth]
 
-    # nearest free site at or after the column's centre
-    set x [expr {$origin + int(($center - $width / 2 - $origin) / $site_width) * $site_width}]
+    # the column's words side by side about its centre, the first word on the left
+    set left [expr {$center + ($phase - $rows_per_bit / 2.0) * $width}]
+    set x [expr {$origin + int(($left - $origin) / $site_width) * $site_width}]
     while {![free $taken $y $x $width]} {
       incr x $site_width
     }
