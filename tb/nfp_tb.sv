@@ -1223,6 +1223,106 @@ module nfp_tb;
   endtask
 
   // -------------------------------------------------------------------------
+  // directed runs of tb/run.sh, with the probe bound into the design
+
+  localparam logic [31:0] SWEEPS_DEPOSIT = 32'hFFFF_FFFE;
+  localparam logic [31:0] SWEEPS_LIMIT = 32'hFFFF_FFFF;
+  localparam int PROBE_ANSWER_CYCLES = 10;
+
+  // The sign-off runs bind no probe, and these runs then fail here.
+  task automatic wait_probe(input string what);
+    int waited;
+    waited = 0;
+    while ((stall_request || deposit_request) && waited < PROBE_ANSWER_CYCLES) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (stall_request || deposit_request) begin
+      stall_request = 1'b0;
+      deposit_request = 1'b0;
+      fail({"no probe answered the ", what, " request, the run needs the probe that tb/run.sh binds into the design"});
+    end
+  endtask
+
+  // One sweep of a case with one list manager stalled. A mid-sweep stall starts once a third of the
+  // j records are in, an end stall four j records before the end record, so that the end record is
+  // held too. The FIFO scoreboards and the port check run in the probe.
+  task automatic held_sweep(string name, int hub, int cycles, bit at_end);
+    nfp_case item;
+    logic [31:0] hold;
+    int stall_at;
+    int waited;
+    int stalls_before;
+
+    item = get_case(name);
+    if (!item.loaded)
+      return;
+    clear_probe_figures();
+    stalls_before = stalls_done;
+    stall_at = at_end ? item.j_records - 4 : item.j_records / 3;
+    queue_case(item, 1'b1);
+    waited = 0;
+    while (parser.j_records < stall_at && waited < case_limit(item)) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    stall_hub = hub;
+    stall_cycles = cycles;
+    stall_request = 1'b1;
+    wait_probe("stall");
+    wait_stream_done(case_limit(item) + cycles, name);
+    wait_core(8);
+
+    reg_read(ADDR_HOLD_CYCLES, hold);
+    $display("%s: list manager %0d stalled for %0d cycles from j record %0d; HOLD_CYCLES %0d; FIFO peak level %0d; a FIFO near full in %0d cycles, with at most %0d beats taken at s_axis in one such stretch; %0d candidates pushed, %0d popped",
+             name, hub, cycles, stall_at, hold, fifo_peak_level, fifo_near_full_cycles, port_beats_peak,
+             fifo_pushes, fifo_pops);
+    $display("FIGURE fifo_hold_%s_hold_cycles %0d", name, hold);
+    $display("FIGURE fifo_hold_%s_peak_level %0d", name, fifo_peak_level);
+    if (stalls_done != stalls_before + 1)
+      fail($sformatf("%s: the stall of list manager %0d did not end before the results", name, hub));
+    if (hold == 0)
+      fail($sformatf("%s: hold cycles 0, the ingress never held for the stalled list manager", name));
+    if (hold > fifo_near_full_cycles)
+      fail($sformatf("%s: HOLD_CYCLES %0d exceeds the %0d cycles in which a FIFO was near full", name, hold,
+                     fifo_near_full_cycles));
+    if (fifo_pushes != fifo_pops)
+      fail($sformatf("%s: %0d candidates pushed into the FIFOs and %0d popped", name, fifo_pushes, fifo_pops));
+    check_registers(name);
+  endtask
+
+  task automatic test_fifo_hold();
+    int cycles;
+    if (!$value$plusargs("stall_cycles=%d", cycles))
+      cycles = 300;
+    held_sweep("allneighbors", 3, cycles, 1'b0);
+    held_sweep("allneighbors", 0, cycles / 2, 1'b1);
+  endtask
+
+  // SWEEPS from a deposit near the top: the first sweep reaches 2^32 - 1 and the second stays there
+  task automatic test_sweeps_saturate();
+    logic [31:0] start;
+    logic [31:0] value;
+
+    if (!$value$plusargs("sweeps_deposit=%h", start))
+      start = SWEEPS_DEPOSIT;
+    deposit_value = start;
+    deposit_request = 1'b1;
+    wait_probe("SWEEPS deposit");
+    reg_expect(ADDR_SWEEPS, start, "SWEEPS after the deposit");
+    for (int sweep = 1; sweep <= 2; sweep++) begin
+      run_case("basic");
+      wait_core(20);
+      reg_read(ADDR_SWEEPS, value);
+      $display("SWEEPS after sweep %0d from the deposit of %08h: %08h", sweep, start, value);
+      $display("FIGURE sweeps_after_sweep_%0d %08h", sweep, value);
+      if (value != SWEEPS_LIMIT)
+        fail($sformatf("SWEEPS after sweep %0d: expected %08h, seen %08h", sweep, SWEEPS_LIMIT, value));
+      reg_expect(ADDR_J_RECORDS, parser.last_j_records, "J_RECORDS");
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
   // main
 
   initial begin
@@ -1327,6 +1427,8 @@ module nfp_tb;
       "registers": test_registers();
       "reset_core", "reset_reg", "reset_both": test_resets();
       "crossing_core", "crossing_reg": test_crossing();
+      "fifo_hold": test_fifo_hold();
+      "sweeps_saturate": test_sweeps_saturate();
       default: fail({"unknown +test=", test_name});
     endcase
     wait_core(50);

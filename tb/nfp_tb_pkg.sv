@@ -237,4 +237,27 @@ package nfp_tb_pkg;
     endfunction
   endclass
 
+  // Requests of the directed runs to the probe that tb/run.sh binds into the design, and the
+  // probe's figures. The sign-off runs compile no probe, so a request there is never answered.
+  bit probe_attached = 1'b0;
+  bit stall_request = 1'b0;
+  int stall_hub;
+  int stall_cycles;
+  int stalls_done = 0;
+  bit deposit_request = 1'b0;
+  logic [31:0] deposit_value;
+  int fifo_peak_level;
+  longint fifo_near_full_cycles;
+  longint fifo_pushes;
+  longint fifo_pops;
+  int port_beats_peak;
+
+  function automatic void clear_probe_figures();
+    fifo_peak_level = 0;
+    fifo_near_full_cycles = 0;
+    fifo_pushes = 0;
+    fifo_pops = 0;
+    port_beats_peak = 0;
+  endfunction
+
 endpackage

@@ -25,6 +25,13 @@ runs=(
   "+test=crossing_reg +seed=8"
 )
 
+# Directed runs that force and deposit inside the design through tb/nfp_tb_directed.sv. They stay
+# out of design.json, whose runs also simulate netlists.
+runs+=(
+  "+test=fifo_hold +seed=9"
+  "+test=sweeps_saturate +seed=10"
+)
+
 # design files: the packages first, then the rest of rtl/, then the macro models
 if [[ -n "${DESIGN_FILES:-}" ]]; then
   read -r -a design <<< "$DESIGN_FILES"
@@ -38,8 +45,8 @@ else
   done
   design+=(tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_L.sv)
 fi
-# The probe binds into the tiles and is kept out of the sign-off runs, which also simulate netlists.
-bench=(tb/nfp_tb_pkg.sv tb/nfp_tb.sv tb/nfp_tb_probe.sv)
+# The probes bind into the design and are kept out of the sign-off runs, which also simulate netlists.
+bench=(tb/nfp_tb_pkg.sv tb/nfp_tb.sv tb/nfp_tb_probe.sv tb/nfp_tb_directed.sv)
 
 mkdir -p "$build/logs"
 verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
