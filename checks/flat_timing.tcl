@@ -84,5 +84,58 @@ foreach prefix {jb_ cand_ drain_} {
   }
 }
 
+# Input minimums as the hubs deliver them: the earliest data arrival at each tile input pin less
+# the early clock arrival at the tile's reference register, the pin that the tile's budgets count
+# from (TILE_SDC, the tile's constraints as its flow wrote them). The least over the sixteen tiles
+# of each group is printed beside the tile's minimum budget, which it must not undercut.
+if {$mode eq "func"} {
+  if {[catch {open [need TILE_SDC]} sdc_file]} {
+    puts "FAIL setup: $sdc_file"
+    exit 1
+  }
+  set sdc_text [read $sdc_file]
+  close $sdc_file
+  set references [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]+)\}\]} $sdc_text]]
+  set references [lsort -unique [lmap {whole name} $references { set name }]]
+  if {[llength $references] != 1} {
+    puts "FAIL setup: [llength $references] reference pins in $::env(TILE_SDC), one expected"
+    exit 1
+  }
+  set reference [lindex $references 0]
+  foreach group {jb_ drain_addr rst_core_n clk_en} {
+    # the tile's minimum budget of the group
+    set budget ""
+    foreach {whole value port} [regexp -all -inline \
+        {set_input_delay ([0-9.]+) -clock \[get_clocks \{clk_core\}\] -min -add_delay[^\n]*\[get_ports \{([^\}]+)\}\]} \
+        $sdc_text] {
+      if {[string match ${group}* $port] && ($budget eq "" || $value < $budget)} { set budget $value }
+    }
+    set least ""
+    set where ""
+    foreach tile $tiles {
+      set clock_pin [get_pins "[get_full_name $tile]/$reference"]
+      set clock_arrival [get_property $clock_pin arrival_min_rise]
+      foreach pin [get_pins -of_objects $tile -filter "direction == input && name =~ ${group}*"] {
+        foreach edge {rise fall} {
+          set arrival [get_property $pin arrival_min_$edge]
+          if {$arrival eq "" || $arrival eq "INF" || abs($arrival) > 1e6} continue
+          set delivered [expr {$arrival - $clock_arrival}]
+          if {$least eq "" || $delivered < $least} {
+            set least $delivered
+            set where [get_full_name $pin]
+          }
+        }
+      }
+    }
+    if {$budget eq ""} {
+      puts "FAIL input minimum $group: no minimum budget of the group in $::env(TILE_SDC)"
+      incr failures
+    } else {
+      verdict "flat $mode $corner ${group} delivered input minimum" $least ">= $budget (tile budget), at $where" \
+        [expr {$least ne "" && $least >= $budget}]
+    }
+  }
+}
+
 puts "flat timing $mode $corner: $failures failed"
 exit [expr {$failures ? 1 : 0}]
