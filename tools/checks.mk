@@ -139,6 +139,7 @@ check-flat: $(call VIEWS,nfp_tile) $(call VIEWS,nfp_top)
 	    TOP_NETLIST=$(call VIEWS,nfp_top) TOP_SPEF=$(CHECKS)/views/nfp_top/nfp_top.spef \
 	    SDC=constraints/nfp_top/$(mode).sdc CLOCK_TREE=$$(cat $(CHECKS)/views/nfp_top/clock_tree) \
 	    VIEWS="$$(cat $(CHECKS)/views/nfp_top/source); $$(cat $(CHECKS)/views/nfp_tile/source)" \
+	    TILE_SDC=$(BUILD)/nfp_tile/final/6_final.sdc \
 	    REPORT_DIR=$(FLAT_DIR) THREADS=1 timeout 1800 $(LAYPNR) -exit -no_init checks/flat_timing.tcl \
 	    > $(FLAT_DIR)/$(mode)_$(corner).log 2>&1; echo $$? > $(FLAT_DIR)/$(mode)_$(corner).status; } &)) \
 	wait
