@@ -28,7 +28,7 @@ driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = "clk_en"
-input_ns = [0.020, 0.400]
+input_ns = [0.031, 0.400]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
@@ -38,12 +38,12 @@ driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = "drain_addr"
-input_ns = [0.039, 0.200]
+input_ns = [0.035, 0.200]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = "rst_core_n"
-input_ns = [0.020, 0.200]
+input_ns = [0.040, 0.200]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]

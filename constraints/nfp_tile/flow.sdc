@@ -23,17 +23,17 @@ set outside [at_mean_arrival clk_core]
 # broadcast bus, drain select and reset copy from the hub
 set hub_inputs [get_ports {jb_* drain_addr* rst_core_n}]
 set_input_delay {*}$outside -max 200 $hub_inputs
-# Minimums from the top's flat timing at FF (specification, Port budgets): the lowest arrival
-# that run r07 implies for a hold-repaired bit, less a margin of 10 ps. The reset copy keeps 20.
-set_input_delay {*}$outside -min 20 [get_ports rst_core_n]
+# Minimums: the earliest arrival that the hubs deliver in the top's flat timing at FF, less 6 ps
+# (specification, Port budgets; run r09).
 set_input_delay {*}$outside -min 34 [get_ports jb_*]
-set_input_delay {*}$outside -min 39 [get_ports drain_addr*]
+set_input_delay {*}$outside -min 35 [get_ports drain_addr*]
+set_input_delay {*}$outside -min 40 [get_ports rst_core_n]
 
 # root clock gate enable
 # The root gate is clocked at the tile's clock pin, ahead of the registers by the tile's insertion
 # delay, so this budget leaves that time and the gate's setup to the tile.
 set_input_delay {*}$outside -max 400 [get_ports clk_en]
-set_input_delay {*}$outside -min 20 [get_ports clk_en]
+set_input_delay {*}$outside -min 31 [get_ports clk_en]
 
 # candidates and drain words to the hub
 set hub_outputs [get_ports {cand_* drain_data*}]
