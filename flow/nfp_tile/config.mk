@@ -34,7 +34,7 @@ export IO_PLACER_V = M3
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export POST_PDN_TCL = $(LEVEL_DIR)/bit_slices.tcl
 export SLICE_REGISTERS = u_j_operand.position_q* u_slots.position_q* u_difference.difference_q* \
-  u_accumulator.force_q* u_accumulator.jerk_q* u_accumulator.drain_data*
+  u_accumulator.force_q* u_accumulator.drain_data* u_accumulator.jerk_q*
 
 # placement
 export PLACE_DENSITY = 0.68
