@@ -52,6 +52,7 @@ GLOBAL_PLACE_HOOKS = flow/$(1)/config.mk $(COMMON)/scan_stitch.tcl $(COMMON)/pla
 PLACE_HOOKS = flow/$(1)/config.mk $(COMMON)/reports.tcl \
   $(COMMON)/detail_place_reports.tcl
 CTS_HOOKS = flow/$(1)/config.mk $(wildcard flow/$(1)/clock_tree.tcl flow/$(1)/post_cts.tcl) $(COMMON)/post_cts.tcl \
+  $(COMMON)/scan_reorder.tcl \
   $(COMMON)/constraints_after_tree.tcl $(COMMON)/reports.tcl
 GLOBAL_ROUTE_HOOKS = flow/$(1)/config.mk $(wildcard flow/$(1)/global_route.tcl) $(COMMON)/global_route_settings.tcl \
   $(COMMON)/constraints_after_tree.tcl $(COMMON)/reports.tcl \

@@ -1,4 +1,5 @@
-# Timing repair and legal placement after the clock tree
+# Scan chains in leaf order, then timing repair and legal placement after the clock tree
+source $::env(COMMON_DIR)/scan_reorder.tcl
 source $::env(COMMON_DIR)/constraints_after_tree.tcl
 estimate_parasitics -placement
 
