@@ -58,6 +58,11 @@ export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
 # the tile 4 to 6 ps worse than the tile alone.
 export HOLD_SLACK_MARGIN = 6
 
+# Setup is repaired 20 ps beyond zero at the slow corner: the final slack of one netlist spread
+# from +4.7 to +25.8 ps between layouts of nearly the same floorplan (run r09), and 20 ps of margin
+# gave +30.9.
+export SETUP_SLACK_MARGIN = 20
+
 # routing on M2 to M5, cells filled
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/global_route_settings.tcl
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/global_route_reports.tcl
