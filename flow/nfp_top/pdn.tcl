@@ -13,8 +13,12 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
 
 # mesh
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.7
+# At a pitch of 5.4 um, twice the first one, each tile's M5 straps meet twice as many M8 straps, so
+# the stacks from M8 down to the tiles (four cut rows each, bounded by the M6 width rule) carry half
+# the current each: the top's drop was 1.49% of its 1.5% share at 10.8 um (run r07). No signal
+# routes above M7.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.7
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
