@@ -11,8 +11,9 @@ PYTHON := $(or $(PYTHON_EXE),python3)
 # slew at register clock pins (60 ps at SS keeps them under the 60 ps that sign-off allows at TT)
 CTS_LIMITS := -max_skew 25 -max_slew 60
 
-# one stock-flow call for a level and a stage folder
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# one stock-flow call for a level and a stage folder; its steps run one after the other, also
+# under make -j
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
   FLOW_HOME=$(FLOW_HOME) \
   OPENROAD_EXE=$(LAYPNR) \
