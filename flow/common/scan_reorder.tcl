@@ -2,10 +2,11 @@
 # The chains were stitched by location before the tree (scan_stitch.tcl). A shift path between two
 # flops on different leaves of the tree needs a hold buffer for the skew and derating between the
 # leaves, and one between flops of the same leaf almost never does. Each chain keeps its flops, its
-# ports and its last flop (never a synchronizer's first stage); its flops are grouped by leaf,
-# the groups in the order of their mean place in the old chain, and each group is walked from the
-# flop nearest the chain so far to its nearest neighbour. The chain file is written again for the
-# later stages and the checks.
+# ports and its last flop (never a synchronizer's first stage). Its flops are grouped by leaf, and
+# the chain is walked from its first flop: the next group is the one with the flop nearest the end
+# so far, and a group is walked from that flop to its nearest neighbour, so that the chain's wire
+# stays near that of the stitch by location. The chain file is written again for the later stages
+# and the checks.
 set block [ord::get_db_block]
 set chain_path $::env(RESULTS_DIR)/scan_chains.txt
 
@@ -59,6 +60,14 @@ proc distance_between {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
+proc chain_length {flops} {
+  set length 0
+  for {set k 1} {$k < [llength $flops]} {incr k} {
+    incr length [distance_between [centre_of [lindex $flops $k]] [centre_of [lindex $flops [expr {$k - 1}]]]]
+  }
+  return $length
+}
+
 proc leaf_transitions {flops} {
   set count 0
   for {set k 1} {$k < [llength $flops]} {incr k} {
@@ -71,6 +80,8 @@ proc leaf_transitions {flops} {
 
 set before 0
 set after 0
+set length_before 0
+set length_after 0
 set out [open $chain_path.new w]
 puts $out $comment
 dict for {header names} $chains {
@@ -83,26 +94,34 @@ dict for {header names} $chains {
     lappend flops $inst
   }
   incr before [leaf_transitions $flops]
+  incr length_before [chain_length $flops]
 
-  # groups by leaf, ranked by the mean place of their flops in the old order; the last flop stays
+  # groups by leaf; from the chain's first flop, the group with the flop nearest the end so far is
+  # next, walked from that flop to its nearest neighbour and so on; the last flop stays last
   set last [lindex $flops end]
   set groups {}
-  set index 0
   foreach inst [lrange $flops 0 end-1] {
-    dict lappend groups [pin_net_of $inst CLK] [list $index $inst]
-    incr index
+    dict lappend groups [pin_net_of $inst CLK] $inst
   }
-  set ranked {}
-  dict for {leaf members} $groups {
-    set sum 0
-    foreach member $members { incr sum [lindex $member 0] }
-    lappend ranked [list [expr {double($sum) / [llength $members]}] [lmap member $members { lindex $member 1 }]]
-  }
-  # within a group, from the flop nearest the end so far to its nearest neighbour, and so on
+  set groups [dict values $groups]
   set order {}
   set at [centre_of [lindex $flops 0]]
-  foreach group [lsort -real -index 0 $ranked] {
-    set left [lindex $group 1]
+  while {[llength $groups]} {
+    set best_group 0
+    set best_distance ""
+    set k 0
+    foreach group $groups {
+      foreach inst $group {
+        set distance [distance_between $at [centre_of $inst]]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best_group $k
+          set best_distance $distance
+        }
+      }
+      incr k
+    }
+    set left [lindex $groups $best_group]
+    set groups [lreplace $groups $best_group $best_group]
     while {[llength $left]} {
       set best 0
       set best_distance ""
@@ -123,6 +142,7 @@ dict for {header names} $chains {
   }
   lappend order $last
   incr after [leaf_transitions $order]
+  incr length_after [chain_length $order]
 
   # stitch again: the first flop takes the chain's input net, each next one the QN net before it
   set input [pin_net_of [lindex $flops 0] SI]
@@ -166,4 +186,6 @@ while {$again} {
   }
 }
 
-utl::info FLW 966 "Scan chains in leaf order: $before leaf changes between chain neighbours before, $after after; $removed buffers without load removed"
+set dbu [$block getDefUnits]
+utl::info FLW 966 [format "Scan chains in leaf order: %d leaf changes between chain neighbours before, %d after; flop to flop %.0f um before, %.0f um after; %d buffers without load removed" \
+  $before $after [expr {double($length_before) / $dbu}] [expr {double($length_after) / $dbu}] $removed]
