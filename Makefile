@@ -128,9 +128,21 @@ $(foreach level,$(LEVELS),$(eval route-$(level): $(BUILD)/$(level)/route/5_route
 $(foreach level,$(LEVELS),$(eval final-$(level): $(BUILD)/$(level)/final/$(level).gds))
 $(foreach level,$(LEVELS),$(eval routed_picture-$(level): runs/$(level)_routed.png))
 
-.PHONY: views-nfp_tile pictures
+.PHONY: views-nfp_tile pictures congestion_picture-nfp_tile
 views-nfp_tile: $(TILE_VIEW_FILES)
-pictures: picture-nfp_tile picture-nfp_top routed_picture-nfp_tile routed_picture-nfp_top
+pictures: picture-nfp_tile picture-nfp_top routed_picture-nfp_tile routed_picture-nfp_top \
+  congestion_picture-nfp_tile
+
+# the tile's routing congestion: a global route of its routed netlist and placement, as a heat map
+congestion_picture-nfp_tile: runs/nfp_tile_congestion.png
+runs/nfp_tile_congestion.png: $(BUILD)/nfp_tile/final/nfp_tile.gds flow/common/congestion_picture.tcl
+	mkdir -p $(BUILD)/nfp_tile/congestion
+	cd $(BUILD)/nfp_tile/congestion && QT_QPA_PLATFORM=offscreen DEF=$(abspath $(BUILD)/nfp_tile/final/6_final.def) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M5 MIN_CLK_ROUTING_LAYER=M4 \
+	  LEF_FILES='$(PICTURE_LEFS)' PICTURE=$(abspath $@) \
+	  $(OPENROAD) -exit -no_init $(abspath flow/common/congestion_picture.tcl) > picture.log 2>&1 \
+	  || { tail picture.log; exit 1; }
+	grep -A9 GRT-0096 $(BUILD)/nfp_tile/congestion/picture.log | tail -2
 
 # CI: the tile through global placement, held to its reports, and its DEF for the early sign-off run
 .PHONY: ci-place
@@ -150,7 +162,8 @@ SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_ARGS ?=
 
 .PHONY: layout signoff signoff-nfp_tile signoff-nfp_top signoff-checks
-layout: final-nfp_tile views-nfp_tile final-nfp_top routed_picture-nfp_tile routed_picture-nfp_top
+layout: final-nfp_tile views-nfp_tile final-nfp_top routed_picture-nfp_tile routed_picture-nfp_top \
+  congestion_picture-nfp_tile
 
 signoff-nfp_tile: final-nfp_tile views-nfp_tile
 	@mkdir -p $(SIGNOFF_DIR)
@@ -165,6 +178,14 @@ signoff-checks: layout
 	@mkdir -p $(SIGNOFF_DIR)
 	$(MAKE) --no-print-directory -k checks check-floorplan > $(SIGNOFF_DIR)/checks.log 2>&1; \
 	  echo $$? > $(SIGNOFF_DIR)/checks.status; grep -E '^(PASS|FAIL)' $(SIGNOFF_DIR)/checks.log; true
+
+# IR map of each level from its latest sign-off run's static drop on VDD, red at the level's share
+.PHONY: ir_pictures
+ir_pictures: runs/nfp_tile_ir.png runs/nfp_top_ir.png
+runs/nfp_tile_ir.png: $(SIGNOFF_DIR)/nfp_tile/ir/VDD.voltage.csv flow/common/ir_map.py
+	$(PYTHON) flow/common/ir_map.py $< 0.7 0.5 $@
+runs/nfp_top_ir.png: $(SIGNOFF_DIR)/nfp_top/ir/VDD.voltage.csv flow/common/ir_map.py
+	$(PYTHON) flow/common/ir_map.py $< 0.7 1.5 $@
 
 signoff: signoff-nfp_tile signoff-nfp_top signoff-checks
 	@status=0; \
