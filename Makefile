@@ -179,20 +179,29 @@ signoff-checks: layout
 	$(MAKE) --no-print-directory -k checks check-floorplan > $(SIGNOFF_DIR)/checks.log 2>&1; \
 	  echo $$? > $(SIGNOFF_DIR)/checks.status; grep -E '^(PASS|FAIL)' $(SIGNOFF_DIR)/checks.log; true
 
-# IR map of each level from its latest sign-off run's static drop on VDD, red at the level's share
+# IR maps of each level and supply from its latest sign-off run's static drop, red at the level's share
+ir_share_nfp_tile := 0.5
+ir_share_nfp_top := 1.5
 .PHONY: ir_pictures
-ir_pictures: runs/nfp_tile_ir.png runs/nfp_top_ir.png
-runs/nfp_tile_ir.png: $(SIGNOFF_DIR)/nfp_tile/ir/VDD.voltage.csv flow/common/ir_map.py
-	$(PYTHON) flow/common/ir_map.py $< 0.7 0.5 $@
-runs/nfp_top_ir.png: $(SIGNOFF_DIR)/nfp_top/ir/VDD.voltage.csv flow/common/ir_map.py
-	$(PYTHON) flow/common/ir_map.py $< 0.7 1.5 $@
+ir_pictures: $(foreach level,$(LEVELS),runs/$(level)_ir_vdd.png runs/$(level)_ir_vss.png)
+runs/%_ir_vdd.png: $(SIGNOFF_DIR)/%/ir/VDD.voltage.csv flow/common/ir_map.py
+	$(PYTHON) flow/common/ir_map.py $< 0.7 0.7 $(ir_share_$*) $@
+runs/%_ir_vss.png: $(SIGNOFF_DIR)/%/ir/VSS.voltage.csv flow/common/ir_map.py
+	$(PYTHON) flow/common/ir_map.py $< 0 0.7 $(ir_share_$*) $@
 
+# A level counts only with the command's SIGNOFF PASS; OPEN and PARTIAL fail here as FAIL does.
 signoff: signoff-nfp_tile signoff-nfp_top signoff-checks
 	@status=0; \
-	for part in nfp_tile nfp_top checks; do \
+	for part in nfp_tile nfp_top; do \
+	  verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_DIR)/$$part.log 2>/dev/null | tail -1); \
 	  result=$$(cat $(SIGNOFF_DIR)/$$part.status 2>/dev/null || echo missing); \
-	  if [ "$$result" = 0 ]; then echo "PASS $$part"; else echo "FAIL $$part ($$result)"; status=1; fi; \
+	  case "$$result $$verdict" in \
+	    "0 SIGNOFF PASS "*) echo "PASS $$part: $$verdict";; \
+	    *) echo "FAIL $$part (exit $$result): $${verdict:-no verdict in $(SIGNOFF_DIR)/$$part.log}"; status=1;; \
+	  esac; \
 	done; \
+	result=$$(cat $(SIGNOFF_DIR)/checks.status 2>/dev/null || echo missing); \
+	if [ "$$result" = 0 ]; then echo "PASS checks"; else echo "FAIL checks ($$result)"; status=1; fi; \
 	exit $$status
 
 # Floorplan, scan and bit-slice targets of each routed level

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""IR map picture from sign-off's static drop: ir_map.py VOLTAGE_CSV SUPPLY_V LIMIT_PCT PNG
+"""IR map picture from sign-off's static drop: ir_map.py VOLTAGE_CSV NET_V SUPPLY_V LIMIT_PCT PNG
 
 VOLTAGE_CSV is the per-terminal voltage file that sign-off's ir check writes for a supply net
-(Instance,Terminal,Layer,X location,Y location,Voltage), here of VDD. Each pixel of the picture is a 2 um square
+(Instance,Terminal,Layer,X location,Y location,Voltage); NET_V is the net's ideal voltage (the
+supply for VDD, 0 for VSS). Each pixel of the picture is a 2 um square
 of the die, three pixels wide, coloured by the largest drop of the terminals in it, from blue at no drop to red at
 LIMIT_PCT of SUPPLY_V; black where no terminal lies within 6 um. A hardened block is one
 terminal, drawn as a square of 14 um. The worst drop and its place are printed.
@@ -40,9 +41,10 @@ def write_png(path, width, height, rows):
 
 
 def main():
-    if len(sys.argv) != 5:
+    if len(sys.argv) != 6:
         sys.exit(__doc__.splitlines()[0])
-    path, supply, limit, picture = sys.argv[1], float(sys.argv[2]), float(sys.argv[3]), sys.argv[4]
+    path, ideal, supply, limit, picture = (sys.argv[1], float(sys.argv[2]), float(sys.argv[3]),
+                                           float(sys.argv[4]), sys.argv[5])
     points = []
     try:
         with open(path, newline="") as handle:
@@ -61,8 +63,8 @@ def main():
         print(f"FAIL ir map: no terminals in {path}")
         return 1
 
-    # drop below the supply (the VDD file)
-    drops = [(x, y, supply - v) for x, y, v in points]
+    # drop: below the supply on VDD, above ground on VSS
+    drops = [(x, y, abs(ideal - v)) for x, y, v in points]
     reference = supply
     width = int(max(x for x, _, _ in drops) / BIN_UM) + 1
     height = int(max(y for _, y, _ in drops) / BIN_UM) + 1
