@@ -18,11 +18,17 @@ r05   nfp_tile   routed, GDS       0 (+21.8) 0         +5.2      261        0   
 r05   nfp_top    routed, GDS       0 (+10.1) 0         +10.0     0          0     47,049
 r07   nfp_tile   sign-off, PASS    0 (+32.7) 0         +6.1      218        0     28,853 (66.0%)
 r07   nfp_top    sign-off          0 (+26.4) 0         +7.8      2          0     46,303
+r09   nfp_tile   routed, trials    0 (+25.2) 0         +8.3      0          0     27,907 (64.4%)
+r09   nfp_top    routed, trials    0 (+23.5) 0         +9.5      2          0     40,900
+r10   nfp_tile   sign-off, PASS    0 (+30.4) 0         +7.6      0          0     27,907
+r10   nfp_top    sign-off, OPEN    0 (+24.3) 0         +9.3      2          0     40,880
 ===== ========== ================= ========= ========= ========= ========== ===== ==================
 
 A positive figure in brackets is the worst slack where no path fails.
 
-Rows r07 are sign-off's own figures on extracted parasitics, one corner a session.
+Rows r07 and r10 are sign-off's own figures on extracted parasitics, one corner a session. Rows r09
+are the flow's final reports of the last trial, which the clean build of r10 repeated exactly (the
+same figures at 4 and at 8 threads).
 
 RTL freeze
 ----------
