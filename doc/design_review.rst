@@ -129,10 +129,15 @@ the last column are from the first full pass through layout and sign-off (runs r
        and that minimum delays must come from the FF corner, or about 135 inputs of each tile get
        needless hold buffers. The budgets now come from the repeated-wire estimate at 92 um with
        minimums from FF, and are refreshed from the tile's measured insertion delay.
-     - Flat timing across the hierarchy (``make check-flat``): hold at FF +30.0 ps on ``jb_``, +19.4
-       ps on ``cand_`` and +35.1 ps on ``drain_``. The tile still has 290 hold buffers on 137 of its
-       143 input bits, so the minimum input delay of 20 ps is lower than the hub's real minimum and
-       stays open for refinement.
+     - Flat timing across the hierarchy (``make check-flat``) in r07: hold at FF +30.0 ps on
+       ``jb_``, +19.4 ps on ``cand_`` and +35.1 ps on ``drain_``, with 290 hold buffers on 137 of
+       the tile's 143 input bits. The minimums were then taken from the delivered arrivals of the
+       top's flat timing at FF less 6 ps: ``jb_`` 34, ``drain_addr`` 35, ``rst_core_n`` 40 and
+       ``clk_en`` 31 ps (run r09). Buffers on the tile's input paths fell to 191 on 141 bits
+       (215 with the old minimums on the same floorplan); most of the rest sit on ``jb_data`` into
+       registers late on the tile's tree, which no input budget removes. The delivered arrivals
+       move with the top's hold repair, which works against the tile's timing view, so flat
+       timing's hold slacks are the test, and they held in the signed-off build (run r10).
    * - S1
      - A configuration write just after the compute reset ended was acknowledged but never
        reached the compute domain.

@@ -75,6 +75,14 @@ accumulators) are placed by script in columns ordered by bit, bit 0 nearest the 
 third of the tile. The scalar unit and the multipliers sit above them. At least 95% of these
 registers must lie within 2 um of their scripted site in the routed tile.
 
+The lower third holds two rows for each bit, so two words share a column. They stand side by side
+in the first row of each bit, and the second row stays free of slice flops. A scan flop blocks M2
+over its width, and with a flop in every row the horizontal wires had to climb to M4 at every
+column, which left 218 tracks of global-route overflow there (run r07). The free rows let M2 cross.
+The drain register's column stands between the force and the jerk columns, above the drain pins,
+so that its 64 wires to the pins and the selection in front of it stay short. The two changes took
+the tile's global-route overflow to 0 (run r09).
+
 Top
 ---
 
@@ -177,9 +185,13 @@ enable multiplexer on every stored bit; a first version without them had 37,224 
      - 9,573
      - 22,495
 
-Placement, the clock tree and hold repair add about as many cells again at the top (run r05 in
-runs/), mostly hold buffers on scan paths and on the ``clk_reg`` paths with their 150 ps hold
-uncertainty, and repeaters on the spine.
+Placement, the clock tree and hold repair add about as many cells again at the top, mostly hold
+buffers. Until run r09 most of these sat on shift paths between flops on different clock leaves,
+since the chains were stitched before the tree; with the chains ordered by leaf after the tree the
+top has 40,900 placed cells, of which 7,468 hold buffers, 3,454 timing-repair buffers, 811 port
+buffers and 778 tree buffers (run r10). What hold buffers remain sit on the ``clk_reg`` shift paths
+with their 150 ps hold uncertainty, on the stream inputs, whose minimum delay at the macro's port
+is 0, and on shift paths where a chain passes from one leaf to the next.
 
 The first synthesis of ``nfp_top`` reports its cells by block against this table. If a block is off
 by more than a tenth, the budget is corrected here with its cause, and no logic is added or removed
@@ -279,8 +291,15 @@ derate of 5% and the 30 ps by which sign-off lets a port register differ from th
 An output adds the wire and repeater, two levels of selection in the hub (50 ps) and the capturing
 register's setup (14 ps), with the same derate and skew. The minimum of an input is the hub
 register's fastest clock-to-output at FF (26 ps) with the early derate and no wire, since the
-nearest pin can lie beside the register. The minimum of an output is 0, because the capturing
-register's hold at FF is below the tile register's clock-to-output.
+nearest pin can lie beside the register, rounded down to 20 ps. The minimum of an output is 0,
+because the capturing register's hold at FF is below the tile register's clock-to-output.
+
+The input minimums were then taken from the placed and routed top. Its flat timing at FF, with every
+tile as its netlist, gives for each input group the earliest arrival at any tile pin less the early
+clock arrival at the tile's reference register, the register that the budgets count from. Each
+minimum is that arrival less a margin of 6 ps, the hold that flat timing reads worse than the tile
+alone. The budgets stand in the table below; with 20 ps every input group had hold buffers in the
+tile for arrivals that the hubs never deliver (review R11).
 
 .. list-table::
    :header-rows: 1
@@ -290,10 +309,20 @@ register's hold at FF is below the tile register's clock-to-output.
      - Max budget
      - Min budget
      - Load
-   * - ``jb_``, ``drain_addr`` and ``rst_core_n`` in
+   * - ``jb_`` in
      - (69 + 41.8 + 26) x 1.05 + 30 = 174 ps
      - 200 ps
-     - 20 ps
+     - 40.0 - 6 = 34 ps
+     -
+   * - ``drain_addr`` in
+     - as ``jb_``, 174 ps
+     - 200 ps
+     - 41.7 - 6 = 35 ps
+     -
+   * - ``rst_core_n`` in
+     - as ``jb_``, 174 ps
+     - 200 ps
+     - 46.7 - 6 = 40 ps
      -
    * - ``cand_`` and ``drain_data`` out
      - (41.8 + 26 + 50 + 14) x 1.05 + 30 = 168 ps
@@ -303,7 +332,7 @@ register's hold at FF is below the tile register's clock-to-output.
    * - ``clk_en`` in
      - as ``jb_``, 174 ps
      - 400 ps
-     - 20 ps
+     - 37.4 - 6 = 31 ps
      -
    * - ``scan_in`` and ``scan_out`` at the functional clock
      - the top's nominal 100 ps plus 330 um from the die edge, (150 + 26) x 1.05 + 30 = 215 ps
@@ -354,17 +383,17 @@ its neighbours are.
 ========================= ======================= ======================= =====================
 Clock arrival             SS                      FF                      Run
 ========================= ======================= ======================= =====================
-Tile ``clk_core`` pins    252.5 to 267.3 ps       171.4 to 180.9 ps       r07
-Tile registers, from pin  236.1 to 253.2 ps       137.0 to 149.6 ps       r07
-Top registers             485.1 to 523.1 ps       305.3 to 330.0 ps       r07
-SRAM clock pins           496.1 to 515.4 ps       309.7 to 322.1 ps       r07
-``clk_reg`` registers     57.2 to 59.5 ps         32.9 to 35.4 ps         r07
+Tile ``clk_core`` pins    246.5 to 276.1 ps       169.9 to 185.8 ps       r10
+Tile registers, from pin  230.5 to 247.1 ps       137.1 to 147.3 ps       r10
+Top registers             478.5 to 533.2 ps       307.8 to 337.9 ps       r10
+SRAM clock pins           505.7 to 533.2 ps       323.9 to 337.9 ps       r10
+``clk_reg`` registers     55.1 to 56.4 ps         32.0 to 33.8 ps         r10
 ========================= ======================= ======================= =====================
 
 The arrivals are taken midway between early and late, on the routed views with their extracted
-parasitics, by the project's skew check. The mean at the top's ``clk_core`` registers is 509.9 ps at
-SS, and a tile's registers, at its pin's arrival plus its own mean of 243.2 ps, arrive at 495.7 to
-510.5 ps, within 15 ps of it.
+parasitics, by the project's skew check. The mean at the top's ``clk_core`` registers is 503.8 ps at
+SS, and a tile's registers, at its pin's arrival plus its own mean of 237.8 ps, arrive at 484.3 to
+513.9 ps, within 20 ps of it.
 
 The plan had a designed trunk along the spine on M6 and M7 with a non-default rule, tapped once for
 each end zone and each hub. It was tried twice (run r04) and set aside. Below each tap the registers
@@ -423,6 +452,12 @@ Static IR drop may take 2% of the supply on each rail. The two levels share it, 
 add. The tile may take 0.5% and the top's grid, from the M9 pins down to the tile pins, 1.5%. Each SRAM
 counts as 1.5 mW.
 
+The top's grid has M1 and M2 rails and M5 straps in the spine and the end zones, and an M8 and M9
+mesh over the whole die with straps 1.6 um wide in pairs at a pitch of 5.4 um. Stacks of at most
+four cut rows (the M6 width rule) join M8 to the tiles' M5 straps and to M5 straps over the SRAMs.
+Each tile's current leaves through the stacks where its M5 straps cross M8, so the first pitch of
+10.8 um gave 1.49% at the top (run r07), and 5.4 um gave 0.75% (run r10).
+
 With no records flowing, the standard-cell power must be at most 15% of that of the sustained
 workload, both at TT (0.70 V, 25 C) with the testbench's activity. The workload run prints the busy
 and idle windows that these two figures use. This ratio closes only if almost nothing is clocked
@@ -436,6 +471,13 @@ Scan
 Every flop is on a scan chain of at most 300 flops. A chain stays within one level and one clock
 domain, so no lockup latches are needed. Clock gates take ``scan_en`` on their test input. No chain
 ends on the first stage of a synchronizer.
+
+The chains are stitched by location after a first placement, and put in order again once the clock
+tree is built: each chain's flops are grouped by clock leaf, the next group is the one nearest the
+chain's end so far, and each group is walked by nearest neighbour. A shift path within a leaf needs
+almost no hold buffer, and one between leaves nearly always does, so the tile's hold buffers fell
+from 1,689 to 786 and the top's from 11,754 to 7,468 (run r09), for 14% more chain wire in the
+tile.
 
 ============= ===================== ========= ================================
 Level         Domain                Chains    Capacity at 300 flops
