@@ -9,31 +9,55 @@ Measured results are recorded with their runs in ``runs/``.
 Views
 -----
 
-================= ================================================================================
-View              Content
-================= ================================================================================
-GDS               the macro's layout, tiles and SRAMs merged in
-LEF               the abstract, with pins, obstructions on M1 to M7 and the power pins
-Netlist           Verilog of the routed macro, with the tiles as instances of ``nfp_tile``
-Liberty           timing and power at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
-SPEF              extracted parasitics of the top and of the tile
-SDC               ``constraints/nfp_top/func.sdc`` and ``constraints/nfp_top/shift.sdc``
-================= ================================================================================
+``make handoff`` writes the views below to ``build/handoff`` from the routed databases of both
+levels. It runs after ``make signoff``, whose extraction gives the SPEF files. The last column says
+which check read each view in run r10.
 
-``make handoff`` writes all of them to ``build/handoff``, with the tile's own views beside the
-top's. Each Liberty file is written in a session of its one corner, from the functional
-constraints without the inputs' driving cell.
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+     - Read by
+   * - ``nfp_top.gds``
+     - the macro's layout with the tile's GDS merged in; the SRAM has no GDS in the kit, so its
+       cell is empty
+     - sign-off's drc and lvs checks, on the same final database
+   * - ``nfp_top.lef``
+     - abstract: outline, pins, obstructions on M1 to M7, the supply straps on M9 as pins
+     - written here and read by no check; the tile's LEF was read by the top's flow and by
+       sign-off's macros check
+   * - ``nfp_top_ss.lib``, ``nfp_top_tt.lib``, ``nfp_top_ff.lib``
+     - timing at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each corner in a
+       session of its own, from the functional SDC without its driving-cell lines
+     - written here and read by no check; the tile's three were read by the top's flow and by
+       sign-off's corners and slack checks at the top
+   * - ``nfp_top.v``, ``nfp_tile.v``
+     - routed netlists, the tiles as instances of ``nfp_tile``
+     - sign-off (design, equiv, gatesim) and the own checks (scan shift, flat timing, power, skew)
+   * - ``nfp_top_ss.spef`` and the others of each level and corner
+     - SPEF at SS, TT and FF as sign-off extracted them; on ASAP7 its extraction has one set of
+       RC rules, so the three files of a level are the same (run r10)
+     - sign-off's parasitics, slack and power checks
+   * - ``nfp_top_func.sdc`` and the others of each level and mode
+     - the SDC of each mode of each level
+     - sign-off's sdc, constrained and slack checks
+   * - ``bit_slices.tcl``
+     - the tile's slice-placement script, as the flow runs it
+     - the own floorplan check reads the sites that it writes (bit_slices)
 
 The SRAM model has a typical view only. Paths through the SRAMs are timed with a derate of 10% on
-the SRAM's own delays, and their figures are estimates; the top's SS and FF Liberty files carry the
-SRAM's typical timing too.
+the SRAM's own delays, so the top's SS and FF Liberty carry the SRAM's typical timing and are
+estimates on those arcs. The SRAM's power is its typical figure too, so power and IR drop at the
+top are estimates in the SRAMs' share.
 
 Outline and pins
 ----------------
 
 The macro is a 2:1 rectangle of 615.6 x 308.88 um, fixed from the routed tile (58.752 x 116.64
 um), and the LEF gives it. Signals use M1 to M7 and the power grid uses M8 and M9, so the chip routes
-around the macro.
+around the macro. All signal pins are on M4 on the west and east edges; the tile's own pins face
+the spine, inside the macro.
 
 ============ ========================================================================================
 Edge         Pins
@@ -45,6 +69,28 @@ East         ``m_axis_``, the other half of the scan ports
 
 Clocks and port timing
 ----------------------
+
+Insertion delay from each clock port, measured on the routed views of run r10 (own skew check,
+each corner in its own session):
+
+================================== ================== ================== ==================
+Clock arrival                      SS                 TT                 FF
+================================== ================== ================== ==================
+``clk_core`` at the top's          478.5 to 533.2 ps, 369.8 to 408.9 ps, 307.8 to 337.9 ps,
+registers                          mean 503.8         mean 386.0         mean 319.4
+``clk_core`` at the tiles' clock   246.5 to 276.1 ps  197.4 to 217.4 ps  169.9 to 185.8 ps
+pins (each tile's root gate)
+``clk_core`` at the SRAM clock     505.7 to 533.2 ps  391.7 to 408.9 ps  323.9 to 337.9 ps
+pins
+``clk_reg`` at its registers       55.1 to 56.4 ps,   40.4 to 41.9 ps,   32.0 to 33.8 ps,
+                                   mean 55.9          mean 41.4          mean 33.1
+================================== ================== ================== ==================
+
+Each tile's root clock gate sits beside its clock pin, so it sees the clock about 230 ps (SS)
+earlier than the tile's registers; its enable comes from a hub register, and the tile's ``clk_en``
+budget of 400 ps allows for that early clock (Specification, Tile port budgets). The chip need not
+balance anything inside the macro: the port budgets below count from the mean arrival at the
+macro's registers, and the Liberty arcs include the insertion delay.
 
 ``clk_core`` (1.0 GHz) and ``clk_reg`` (200 MHz) are asynchronous to each other, and the chip need
 not relate them. In shift mode both run at 100 MHz. Every stream port is timed on ``clk_core`` and
@@ -92,9 +138,13 @@ The host has work to do after each reset:
 Power
 -----
 
-The macro has one supply, ``VDD`` and ``VSS``, brought out on the M9 straps of its grid. The chip's
-grid connects to these straps. The static IR drop inside the macro is held to 2% of the supply from
-its M9 pins, 1.5% in the top grid and 0.5% inside each tile. The drop of the chip's own grid down to
+The macro has one supply, ``VDD`` and ``VSS``, brought out on the M9 straps of its grid: 1.6 um
+wide, running the whole height of the macro (y = 1.071 to 307.809 um), a VDD and a VSS strap 1.0
+um apart in each pair and the pairs at a pitch of 5.4 um, 113 VDD and 114 VSS pin shapes in all
+(run r10). The chip's grid must reach these straps on M9; sign-off's drop figures take every strap
+as an ideal source. The static IR drop inside the macro is held to 2% of the supply from
+its M9 pins, 1.5% in the top grid and 0.5% inside each tile. Run r10 measured 0.75% at the top and
+0.15% in the tile, at the workload's power. The drop of the chip's own grid down to
 the macro comes on top, and the chip's budget must allow for it. Each SRAM is counted at 1.5 mW.
 
 Scan
@@ -106,6 +156,15 @@ In shift mode both clocks run at 100 MHz, ``scan_en`` is 1 and both resets are h
 tester may take 2,000 ps of the shift cycle on each side of the scan ports. ``scan_en`` must be 0 in
 functional mode, where the scan ports keep only a nominal 100 ps outside the macro.
 
+Activity and power
+------------------
+
+At TT (0.70 V, 25 C) with the testbench's workload activity on the routed netlists of run r10,
+the standard cells draw 190.53 mW when busy (sequential 54.38, combinational 110.18, clock 25.96)
+and 3.38 mW when idle, 1.77% of the busy figure (own power check). The four SRAMs add 11.28 mW,
+from their typical model, an estimate. Sign-off's power check gives 7.06 mW for one tile on its
+own workload window at TT.
+
 Idle behaviour
 --------------
 
@@ -114,3 +173,14 @@ hubs' registers are gated, so only the top's clock trunk, the reset and enable s
 and the register block keep switching. The clocks keep running, and the next record is accepted at
 once. The specification limits the standard-cell power when idle to 15% of that of the sustained
 workload at TT.
+
+Estimated and open
+------------------
+
+* Estimates: every figure that rests on the SRAM's typical-only model (its arcs in the SS and FF
+  Liberty, its power, the IR drop in its share); the tiles' power at the top, which is each tile's
+  own sign-off figure; idle and busy power, from zero-delay activity, without glitch power.
+* No GDS of the SRAM: its cell in the merged GDS is empty, and the chip team adds the memory's own
+  layout.
+* Open: the top's mutant score (25 of 30 caught, limit 26), so the macro is not signed off; see the
+  README and ``signoff/pending``.
