@@ -299,7 +299,9 @@ tile as its netlist, gives for each input group the earliest arrival at any tile
 clock arrival at the tile's reference register, the register that the budgets count from. Each
 minimum is that arrival less a margin of 6 ps, the hold that flat timing reads worse than the tile
 alone. The budgets stand in the table below; with 20 ps every input group had hold buffers in the
-tile for arrivals that the hubs never deliver (review R11).
+tile for arrivals that the hubs never deliver (review R11). The top of run r10, built on tiles with the
+minimums of run r09, delivered ``rst_core_n`` at 36.0 ps, under the 40 ps taken from run r09, so that
+minimum was taken again from run r10.
 
 .. list-table::
    :header-rows: 1
@@ -322,7 +324,7 @@ tile for arrivals that the hubs never deliver (review R11).
    * - ``rst_core_n`` in
      - as ``jb_``, 174 ps
      - 200 ps
-     - 46.7 - 6 = 40 ps
+     - 36.0 - 6 = 30 ps (run r10)
      -
    * - ``cand_`` and ``drain_data`` out
      - (41.8 + 26 + 50 + 14) x 1.05 + 30 = 168 ps

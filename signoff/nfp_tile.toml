@@ -43,7 +43,7 @@ driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = "rst_core_n"
-input_ns = [0.040, 0.200]
+input_ns = [0.030, 0.200]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]

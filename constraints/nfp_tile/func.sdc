@@ -28,10 +28,10 @@ set outside [at_mean_arrival clk_core]
 set hub_inputs [get_ports {jb_* drain_addr* rst_core_n}]
 set_input_delay {*}$outside -max 200 $hub_inputs
 # Minimums: the earliest arrival that the hubs deliver in the top's flat timing at FF, less 6 ps
-# (specification, Port budgets; run r09).
+# (specification, Port budgets; run r09, and run r10 for rst_core_n).
 set_input_delay {*}$outside -min 34 [get_ports jb_*]
 set_input_delay {*}$outside -min 35 [get_ports drain_addr*]
-set_input_delay {*}$outside -min 40 [get_ports rst_core_n]
+set_input_delay {*}$outside -min 30 [get_ports rst_core_n]
 
 # root clock gate enable
 # The root gate is clocked at the tile's clock pin, ahead of the registers by the tile's insertion
