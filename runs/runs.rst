@@ -22,11 +22,13 @@ r09   nfp_tile   routed, trials    0 (+25.2) 0         +8.3      0          0   
 r09   nfp_top    routed, trials    0 (+23.5) 0         +9.5      2          0     40,900
 r10   nfp_tile   sign-off, PASS    0 (+30.4) 0         +7.6      0          0     27,907
 r10   nfp_top    sign-off, OPEN    0 (+24.3) 0         +9.3      2          0     40,880
+r11   nfp_tile   sign-off, PASS    0 (+33.0) 0         +7.6      0          0     27,900
+r11   nfp_top    sign-off, OPEN    0 (+13.0) 0         +9.5      17         0     40,487
 ===== ========== ================= ========= ========= ========= ========== ===== ==================
 
 A positive figure in brackets is the worst slack where no path fails.
 
-Rows r07 and r10 are sign-off's own figures on extracted parasitics, one corner a session. Rows r09
+Rows r07, r10 and r11 are sign-off's own figures on extracted parasitics, one corner a session. Rows r09
 are the flow's final reports of the last trial, which the clean build of r10 repeated exactly (the
 same figures at 4 and at 8 threads).
 
