@@ -137,7 +137,11 @@ the last column are from the first full pass through layout and sign-off (runs r
        (215 with the old minimums on the same floorplan); most of the rest sit on ``jb_data`` into
        registers late on the tile's tree, which no input budget removes. The delivered arrivals
        move with the top's hold repair, which works against the tile's timing view, so flat
-       timing's hold slacks are the test, and they held in the signed-off build (run r10).
+       timing's hold slacks are the test, and they held in the signed-off build (run r10). That
+       top delivered ``rst_core_n`` at 36.0 ps, under its 40, so its minimum became 30 ps; in
+       the build of release 1.0 every group arrives above its minimum at FF (``jb_`` 39.8,
+       ``drain_addr`` 38.0, ``rst_core_n`` 40.2, ``clk_en`` 32.9 ps), flat hold at FF is +7.2 ps,
+       and the tile keeps 193 buffers on 141 input bits (run r11).
    * - S1
      - A configuration write just after the compute reset ended was acknowledged but never
        reached the compute domain.

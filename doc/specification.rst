@@ -189,7 +189,8 @@ Placement, the clock tree and hold repair add about as many cells again at the t
 buffers. Until run r09 most of these sat on shift paths between flops on different clock leaves,
 since the chains were stitched before the tree; with the chains ordered by leaf after the tree the
 top has 40,900 placed cells, of which 7,468 hold buffers, 3,454 timing-repair buffers, 811 port
-buffers and 778 tree buffers (run r10). What hold buffers remain sit on the ``clk_reg`` shift paths
+buffers and 778 tree buffers (run r10), and 40,487 in the build of release 1.0, of which 7,252 hold
+buffers, 3,447 timing-repair buffers, 794 port buffers and 826 tree buffers (run r11). What hold buffers remain sit on the ``clk_reg`` shift paths
 with their 150 ps hold uncertainty, on the stream inputs, whose minimum delay at the macro's port
 is 0, and on shift paths where a chain passes from one leaf to the next.
 
@@ -385,17 +386,18 @@ its neighbours are.
 ========================= ======================= ======================= =====================
 Clock arrival             SS                      FF                      Run
 ========================= ======================= ======================= =====================
-Tile ``clk_core`` pins    246.5 to 276.1 ps       169.9 to 185.8 ps       r10
-Tile registers, from pin  230.5 to 247.1 ps       137.1 to 147.3 ps       r10
-Top registers             478.5 to 533.2 ps       307.8 to 337.9 ps       r10
-SRAM clock pins           505.7 to 533.2 ps       323.9 to 337.9 ps       r10
-``clk_reg`` registers     55.1 to 56.4 ps         32.0 to 33.8 ps         r10
+Tile ``clk_core`` pins    234.3 to 246.3 ps       160.3 to 167.9 ps       r11
+Tile registers, from pin  230.1 to 247.1 ps       137.0 to 147.4 ps       r11
+Top registers             455.8 to 518.5 ps       291.0 to 321.7 ps       r11
+SRAM clock pins           475.0 to 518.5 ps       302.6 to 321.7 ps       r11
+``clk_reg`` registers     90.3 to 98.9 ps         52.9 to 57.3 ps         r11
 ========================= ======================= ======================= =====================
 
 The arrivals are taken midway between early and late, on the routed views with their extracted
-parasitics, by the project's skew check. The mean at the top's ``clk_core`` registers is 503.8 ps at
-SS, and a tile's registers, at its pin's arrival plus its own mean of 237.8 ps, arrive at 484.3 to
-513.9 ps, within 20 ps of it.
+parasitics, by the project's skew check. The mean at the top's ``clk_core`` registers is 477.0 ps at
+SS, and a tile's registers, at its pin's arrival plus its own mean of 237.7 ps, arrive at 472.0 to
+484.0 ps, within 7 ps of it. In run r10 the tile pins spread over 246.5 to 276.1 ps and the tiles'
+registers came within 20 ps of the top's mean; the ``clk_reg`` tree then had 55.1 to 56.4 ps.
 
 The plan had a designed trunk along the spine on M6 and M7 with a non-default rule, tapped once for
 each end zone and each hub. It was tried twice (run r04) and set aside. Below each tap the registers
@@ -458,7 +460,7 @@ The top's grid has M1 and M2 rails and M5 straps in the spine and the end zones,
 mesh over the whole die with straps 1.6 um wide in pairs at a pitch of 5.4 um. Stacks of at most
 four cut rows (the M6 width rule) join M8 to the tiles' M5 straps and to M5 straps over the SRAMs.
 Each tile's current leaves through the stacks where its M5 straps cross M8, so the first pitch of
-10.8 um gave 1.49% at the top (run r07), and 5.4 um gave 0.75% (run r10).
+10.8 um gave 1.49% at the top (run r07), and 5.4 um gave 0.75% (runs r10 and r11).
 
 With no records flowing, the standard-cell power must be at most 15% of that of the sustained
 workload, both at TT (0.70 V, 25 C) with the testbench's activity. The workload run prints the busy
