@@ -38,6 +38,15 @@ FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
 FLOW_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL ICG*
 
+# The top's hold repair may take the platform's delay cells HB1xp67 to HB4xp67, which the *xp* pattern
+# bars with the weak cells: the clk_reg paths need 150 ps of hold uncertainty and the stream inputs a
+# minimum delay of 0, and HB4xp67 gives about 31 ps at FF where BUFx2 gives 14, at the area of
+# BUFx4. The other xp cells stay barred, named by their drive suffix.
+WEAK_CELLS := *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* AOI31xp67_* INVxp67_* \
+  NAND2xp67_* NOR2xp67_* OAI31xp67_*
+FLOW_DONT_USE_nfp_tile := $(FLOW_DONT_USE)
+FLOW_DONT_USE_nfp_top := $(subst *xp*_ASAP7*,$(WEAK_CELLS),$(FLOW_DONT_USE))
+
 # tile views for the top, from the routed tile: abstract, and timing at each corner
 TILE_VIEWS := $(BUILD)/nfp_tile/views
 TILE_VIEW_FILES := $(TILE_VIEWS)/nfp_tile.lef $(TILE_VIEWS)/nfp_tile_ss.lib $(TILE_VIEWS)/nfp_tile_tt.lib \
@@ -80,17 +89,17 @@ SYNTH_INPUTS_nfp_top = $(RTL) $(call sdc_inputs,nfp_top) tools/synth.tcl $(TILE_
 FLOORPLAN_INPUTS_nfp_tile = $(BUILD)/nfp_tile/synth/nfp_tile.v $(call sdc_inputs,nfp_tile) \
   $(call FLOORPLAN_HOOKS,nfp_tile)
 FLOORPLAN_INPUTS_nfp_top = $(BUILD)/nfp_top/synth/nfp_top.v $(call sdc_inputs,nfp_top) \
-  $(call FLOORPLAN_HOOKS,nfp_top) $(TILE_VIEW_FILES)
+  $(call FLOORPLAN_HOOKS,nfp_top) $(TILE_VIEW_FILES) tools/top_parts.tcl
 
 LEVELS := nfp_tile nfp_top
 $(foreach level,$(LEVELS),$(eval $(call stamp,$(level),synth,$(SYNTH_INPUTS_$(level)) tools/flow.mk,\
   $(DONT_USE) $(SLOW_LIBS))))
 $(foreach level,$(LEVELS),$(eval $(call stamp,$(level),floorplan,$(FLOORPLAN_INPUTS_$(level)) tools/flow.mk,\
-  $(FLOW_DONT_USE))))
+  $(FLOW_DONT_USE_$(level)))))
 $(foreach level,$(LEVELS),$(eval $(call stamp,$(level),global_place,\
-  $(BUILD)/$(level)/floorplan/2_floorplan.odb $(call GLOBAL_PLACE_HOOKS,$(level)) tools/flow.mk,$(FLOW_DONT_USE))))
+  $(BUILD)/$(level)/floorplan/2_floorplan.odb $(call GLOBAL_PLACE_HOOKS,$(level)) tools/flow.mk,$(FLOW_DONT_USE_$(level)))))
 $(foreach level,$(LEVELS),$(eval $(call stamp,$(level),place,\
-  $(BUILD)/$(level)/global_place/3_3_place_gp.odb $(call PLACE_HOOKS,$(level)) tools/flow.mk,$(FLOW_DONT_USE))))
+  $(BUILD)/$(level)/global_place/3_3_place_gp.odb $(call PLACE_HOOKS,$(level)) tools/flow.mk,$(FLOW_DONT_USE_$(level)))))
 # The top's later stages time the tiles by their views at both corners, and its GDS takes in the
 # tile's, so these count among their inputs too.
 LATE_INPUTS_nfp_top = $(TILE_VIEW_FILES)
@@ -98,16 +107,16 @@ FINAL_INPUTS_nfp_top = $(TILE_VIEW_FILES) $(BUILD)/nfp_tile/final/nfp_tile.gds
 
 $(foreach level,$(LEVELS),$(eval $(call stamp,$(level),cts,\
   $(BUILD)/$(level)/place/3_place.odb $(call sdc_inputs,$(level)) $(call CTS_HOOKS,$(level)) $(LATE_INPUTS_$(level)) \
-  tools/flow.mk,$(FLOW_DONT_USE))))
+  tools/flow.mk,$(FLOW_DONT_USE_$(level)))))
 $(foreach level,$(LEVELS),$(eval $(call stamp,$(level),global_route,\
   $(BUILD)/$(level)/cts/4_cts.odb $(call sdc_inputs,$(level)) $(call GLOBAL_ROUTE_HOOKS,$(level)) \
-  $(LATE_INPUTS_$(level)) tools/flow.mk,$(FLOW_DONT_USE))))
+  $(LATE_INPUTS_$(level)) tools/flow.mk,$(FLOW_DONT_USE_$(level)))))
 $(foreach level,$(LEVELS),$(eval $(call stamp,$(level),route,\
   $(BUILD)/$(level)/global_route/5_1_grt.odb $(call ROUTE_HOOKS,$(level)) $(LATE_INPUTS_$(level)) tools/flow.mk,\
-  $(FLOW_DONT_USE))))
+  $(FLOW_DONT_USE_$(level)))))
 $(foreach level,$(LEVELS),$(eval $(call stamp,$(level),final,\
   $(BUILD)/$(level)/route/5_route.odb $(call sdc_inputs,$(level)) $(call FINAL_HOOKS,$(level)) \
-  $(FINAL_INPUTS_$(level)) tools/flow.mk,$(FLOW_DONT_USE))))
+  $(FINAL_INPUTS_$(level)) tools/flow.mk,$(FLOW_DONT_USE_$(level)))))
 $(eval $(call stamp,nfp_tile,views,$(BUILD)/nfp_tile/final/nfp_tile.gds $(call sdc_inputs,nfp_tile) \
   flow/common/views.tcl tools/flow.mk,$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS)))
 

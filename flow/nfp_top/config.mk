@@ -47,6 +47,9 @@ export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_report.tcl
 # placement
 export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
+# The timing-driven placer's own buffering passes are not kept: they left 3,680 buffers in run r11,
+# where the placement's repair and the repair after the tree buffer the same nets by their limits.
+export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = clk_core * clk_reg 2

@@ -46,3 +46,6 @@ foreach row [$block getRows] {
   set east_sites [expr {($x_high - $east_origin) / $site_width}]
   odb::dbRow_create $block ${name}_east $site $east_origin $y $orient HORIZONTAL $east_sites $site_width
 }
+
+# tool settings that the later stages keep
+source $::env(TOOL_HOOKS)/top_parts.tcl
