@@ -30,7 +30,7 @@ orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   TILE_GDS=$(abspath $(BUILD)/nfp_tile/final/nfp_tile.gds) \
   CTS_LIMITS='$(CTS_LIMITS)' \
   SYNTH_NETLIST_FILES=$(abspath $(BUILD)/$(1)/synth/$(1).v) \
-  DONT_USE_CELLS='$(FLOW_DONT_USE)'
+  DONT_USE_CELLS='$(FLOW_DONT_USE_$(1))'
 
 # views for pictures
 PICTURE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
