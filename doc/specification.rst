@@ -302,7 +302,9 @@ minimum is that arrival less a margin of 6 ps, the hold that flat timing reads w
 alone. The budgets stand in the table below; with 20 ps every input group had hold buffers in the
 tile for arrivals that the hubs never deliver (review R11). The top of run r10, built on tiles with the
 minimums of run r09, delivered ``rst_core_n`` at 36.0 ps, under the 40 ps taken from run r09, so that
-minimum was taken again from run r10.
+minimum was taken again from run r10. The top of run r12, with its new repair settings, delivered
+``clk_en`` at 30.4 ps, under the 31 ps from run r09, so that minimum was taken again from run r12.
+The tile's layout came out the same with either minimum.
 
 .. list-table::
    :header-rows: 1
@@ -335,7 +337,7 @@ minimum was taken again from run r10.
    * - ``clk_en`` in
      - as ``jb_``, 174 ps
      - 400 ps
-     - 37.4 - 6 = 31 ps
+     - 30.4 - 6 = 24 ps (run r12)
      -
    * - ``scan_in`` and ``scan_out`` at the functional clock
      - the top's nominal 100 ps plus 330 um from the die edge, (150 + 26) x 1.05 + 30 = 215 ps

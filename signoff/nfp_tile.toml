@@ -28,7 +28,7 @@ driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = "clk_en"
-input_ns = [0.031, 0.400]
+input_ns = [0.024, 0.400]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]

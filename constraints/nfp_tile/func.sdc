@@ -37,7 +37,7 @@ set_input_delay {*}$outside -min 30 [get_ports rst_core_n]
 # The root gate is clocked at the tile's clock pin, ahead of the registers by the tile's insertion
 # delay, so this budget leaves that time and the gate's setup to the tile.
 set_input_delay {*}$outside -max 400 [get_ports clk_en]
-set_input_delay {*}$outside -min 31 [get_ports clk_en]
+set_input_delay {*}$outside -min 24 [get_ports clk_en]
 
 # candidates and drain words to the hub
 set hub_outputs [get_ports {cand_* drain_data*}]
