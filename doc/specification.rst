@@ -464,6 +464,17 @@ four cut rows (the M6 width rule) join M8 to the tiles' M5 straps and to M5 stra
 Each tile's current leaves through the stacks where its M5 straps cross M8, so the first pitch of
 10.8 um gave 1.49% at the top (run r07), and 5.4 um gave 0.75% (runs r10 and r11).
 
+Each rail's worst drop sits in one row of tiles, VDD's above the spine and VSS's below it (run r11:
+VDD 0.75% above and 0.53% below, VSS 0.84% above and 0.90% below). The stack counts are the same in
+both rows, and the mirrored tile's straps are symmetric about its centre line. The cause is the
+way the analysis loads a tile: its abstract draws the whole tile current at one point on each M5
+strap, at the tile's centre line, and the M8 pitch meets the two rows' centre lines 1.08 um apart in
+phase. In the lower row that point lies midway between two VSS straps on M8, 2.70 um from each
+(1.62 um above), while a VDD strap on M8 passes 0.10 um from it (0.98 um above), so the short M5 run
+to the nearest stack adds about 1 mV of VSS drop below the spine and 2 mV of VDD drop above it.
+Raising the lower row by 4.32 um would put both rows in the same phase, for an estimated 0.84% on
+both rails; we left the floorplan as it is, since both rails are within the top's share.
+
 With no records flowing, the standard-cell power must be at most 15% of that of the sustained
 workload, both at TT (0.70 V, 25 C) with the testbench's activity. The workload run prints the busy
 and idle windows that these two figures use. This ratio closes only if almost nothing is clocked
