@@ -50,6 +50,9 @@ export GPL_TIMING_DRIVEN = 1
 # The timing-driven placer's own buffering passes are not kept: they left 3,680 buffers in run r11,
 # where the placement's repair and the repair after the tree buffer the same nets by their limits.
 export GPL_KEEP_OVERFLOW = 0
+# Port buffers are BUFx2, as the sign-off entries assume at every port, not the smallest buffer
+# that the top's don't-use list leaves, which is now the delay cell HB1xp67.
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = clk_core * clk_reg 2
