@@ -97,28 +97,33 @@ $(foreach level,$(LEVELS),$(eval $(call stamp,$(level),synth,$(SYNTH_INPUTS_$(le
 $(foreach level,$(LEVELS),$(eval $(call stamp,$(level),floorplan,$(FLOORPLAN_INPUTS_$(level)) tools/flow.mk,\
   $(FLOW_DONT_USE_$(level)))))
 $(foreach level,$(LEVELS),$(eval $(call stamp,$(level),global_place,\
-  $(BUILD)/$(level)/floorplan/2_floorplan.odb $(call GLOBAL_PLACE_HOOKS,$(level)) tools/flow.mk,$(FLOW_DONT_USE_$(level)))))
+  $(BUILD)/$(level)/floorplan/2_floorplan.odb $(BUILD)/$(level)/floorplan/2_floorplan.sdc $(call GLOBAL_PLACE_HOOKS,$(level)) tools/flow.mk,$(FLOW_DONT_USE_$(level)))))
 $(foreach level,$(LEVELS),$(eval $(call stamp,$(level),place,\
-  $(BUILD)/$(level)/global_place/3_3_place_gp.odb $(call PLACE_HOOKS,$(level)) tools/flow.mk,$(FLOW_DONT_USE_$(level)))))
+  $(BUILD)/$(level)/global_place/3_3_place_gp.odb $(BUILD)/$(level)/floorplan/2_floorplan.sdc $(call PLACE_HOOKS,$(level)) tools/flow.mk,$(FLOW_DONT_USE_$(level)))))
 # The top's later stages time the tiles by their views at both corners, and its GDS takes in the
 # tile's, so these count among their inputs too.
 LATE_INPUTS_nfp_top = $(TILE_VIEW_FILES)
 FINAL_INPUTS_nfp_top = $(TILE_VIEW_FILES) $(BUILD)/nfp_tile/final/nfp_tile.gds
 
 $(foreach level,$(LEVELS),$(eval $(call stamp,$(level),cts,\
-  $(BUILD)/$(level)/place/3_place.odb $(call sdc_inputs,$(level)) $(call CTS_HOOKS,$(level)) $(LATE_INPUTS_$(level)) \
+  $(BUILD)/$(level)/place/3_place.odb $(BUILD)/$(level)/place/3_place.sdc $(call sdc_inputs,$(level)) $(call CTS_HOOKS,$(level)) $(LATE_INPUTS_$(level)) \
   tools/flow.mk,$(FLOW_DONT_USE_$(level)))))
 $(foreach level,$(LEVELS),$(eval $(call stamp,$(level),global_route,\
-  $(BUILD)/$(level)/cts/4_cts.odb $(call sdc_inputs,$(level)) $(call GLOBAL_ROUTE_HOOKS,$(level)) \
+  $(BUILD)/$(level)/cts/4_cts.odb $(BUILD)/$(level)/cts/4_cts.sdc $(call sdc_inputs,$(level)) $(call GLOBAL_ROUTE_HOOKS,$(level)) \
   $(LATE_INPUTS_$(level)) tools/flow.mk,$(FLOW_DONT_USE_$(level)))))
 $(foreach level,$(LEVELS),$(eval $(call stamp,$(level),route,\
-  $(BUILD)/$(level)/global_route/5_1_grt.odb $(call ROUTE_HOOKS,$(level)) $(LATE_INPUTS_$(level)) tools/flow.mk,\
+  $(BUILD)/$(level)/global_route/5_1_grt.odb $(BUILD)/$(level)/global_route/5_1_grt.sdc $(call ROUTE_HOOKS,$(level)) $(LATE_INPUTS_$(level)) tools/flow.mk,\
   $(FLOW_DONT_USE_$(level)))))
 $(foreach level,$(LEVELS),$(eval $(call stamp,$(level),final,\
-  $(BUILD)/$(level)/route/5_route.odb $(call sdc_inputs,$(level)) $(call FINAL_HOOKS,$(level)) \
+  $(BUILD)/$(level)/route/5_route.odb $(BUILD)/$(level)/route/5_route.sdc $(call sdc_inputs,$(level)) $(call FINAL_HOOKS,$(level)) \
   $(FINAL_INPUTS_$(level)) tools/flow.mk,$(FLOW_DONT_USE_$(level)))))
 $(eval $(call stamp,nfp_tile,views,$(BUILD)/nfp_tile/final/nfp_tile.gds $(call sdc_inputs,nfp_tile) \
   flow/common/views.tcl tools/flow.mk,$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS)))
+
+# Each stage hands on its constraints beside its database, written by the same recipe.
+STAGE_SDC := floorplan/2_floorplan place/3_place cts/4_cts global_route/5_1_grt route/5_route
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGE_SDC),\
+  $(eval $(BUILD)/$(level)/$(stage).sdc: $(BUILD)/$(level)/$(stage).odb ;)))
 
 include tools/flow.mk
 
