@@ -11,7 +11,8 @@ mutant_proofs = mkdir -p $(MUTANT_PROOFS); \
 	for survivor in $(1); do \
 	  { timeout $$(( $(MUTANT_PROOF_SECONDS) + 300 )) python3 checks/mutant_proofs/prove.py $$survivor \
 	      $(MUTANT_PROOFS)/s$$survivor $(MUTANT_PROOF_SECONDS) > $(MUTANT_PROOFS)/s$$survivor.line 2>&1 \
-	    || echo "FAIL mutant-proof survivor $$survivor: the driver stopped (exit $$?)" >> $(MUTANT_PROOFS)/s$$survivor.line; } & \
+	    || grep -q '^\(PASS\|FAIL\) mutant-proof' $(MUTANT_PROOFS)/s$$survivor.line \
+	    || echo "FAIL mutant-proof survivor $$survivor: the driver stopped" >> $(MUTANT_PROOFS)/s$$survivor.line; } & \
 	done; wait; \
 	status=0; \
 	for survivor in $(1); do \
