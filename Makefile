@@ -249,3 +249,6 @@ include ci.mk
 
 # own checks beside sign-off: check-slvt, check-scan, check-xprop, check-power, check-flat, check-skew
 include tools/checks.mk
+
+# mutant survivors proved equal at module scope: check-mutant-proofs
+include tools/mutant_proofs.mk
