@@ -1,4 +1,4 @@
-r12: proofs of three mutant survivors at module scope
+r14: proofs of three mutant survivors at module scope
 =====================================================
 
 The top's sign-off leaves five mutant survivors. Three of them were believed to change nothing at
