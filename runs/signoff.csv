@@ -31,16 +31,16 @@ nfp_top,bench_hold_cycles,0
 nfp_top,bench_idle_end_ns,10875
 nfp_top,bench_idle_start_ns,8675
 nfp_top,bench_sweep_pairs_per_kcycle,5333
-nfp_top,cell_area_um2,6452.26
+nfp_top,cell_area_um2,5635.87
 nfp_top,core_area_um2,188154
 nfp_top,die_area_um2,190147
 nfp_top,excepted_endpoints,292
 nfp_top,exceptions,18
-nfp_top,hold_slack_ns,0.009538
+nfp_top,hold_slack_ns,0.00838
 nfp_top,max_delays_ns,1
 nfp_top,period_ns,1
-nfp_top,power_mw,139.477
-nfp_top,setup_slack_ns,0.013034
+nfp_top,power_mw,138.889
+nfp_top,setup_slack_ns,0.030302
 nfp_top,synth_cells,22051
 nfp_top,timed_endpoints,44790
-nfp_top,wire_length_um,583150
+nfp_top,wire_length_um,572750
