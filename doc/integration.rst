@@ -11,7 +11,7 @@ Views
 
 ``make handoff`` writes the views below to ``build/handoff`` from the routed databases of both
 levels. It runs after ``make signoff``, whose extraction gives the SPEF files. The last column says
-which check read each view in run r11, the build of release 1.0.
+which check read each view in run r13, the build of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +37,7 @@ which check read each view in run r11, the build of release 1.0.
      - sign-off (design, equiv, gatesim) and the own checks (scan shift, flat timing, power, skew)
    * - ``nfp_top_ss.spef`` and the others of each level and corner
      - SPEF at SS, TT and FF as sign-off extracted them; on ASAP7 its extraction has one set of
-       RC rules, so the three files of a level are the same (run r11)
+       RC rules, so the three files of a level are the same (run r13)
      - sign-off's parasitics, slack and power checks
    * - ``nfp_top_func.sdc`` and the others of each level and mode
      - the SDC of each mode of each level
@@ -70,20 +70,20 @@ East         ``m_axis_``, the other half of the scan ports
 Clocks and port timing
 ----------------------
 
-Insertion delay from each clock port, measured on the routed views of run r11 (own skew check,
+Insertion delay from each clock port, measured on the routed views of run r13 (own skew check,
 each corner in its own session):
 
 ================================== ================== ================== ==================
 Clock arrival                      SS                 TT                 FF
 ================================== ================== ================== ==================
-``clk_core`` at the top's          455.8 to 518.5 ps, 350.8 to 393.0 ps, 291.0 to 321.7 ps,
-registers                          mean 477.0         mean 365.8         mean 302.7
-``clk_core`` at the tiles' clock   234.3 to 246.3 ps  189.4 to 193.8 ps  160.3 to 167.9 ps
+``clk_core`` at the top's          494.2 to 538.8 ps, 379.5 to 411.1 ps, 313.3 to 340.5 ps,
+registers                          mean 515.9         mean 395.2         mean 327.3
+``clk_core`` at the tiles' clock   257.4 to 286.7 ps  205.9 to 227.3 ps  176.8 to 194.0 ps
 pins (each tile's root gate)
-``clk_core`` at the SRAM clock     475.0 to 518.5 ps  365.5 to 393.0 ps  302.6 to 321.7 ps
+``clk_core`` at the SRAM clock     530.8 to 538.8 ps  399.7 to 411.1 ps  325.4 to 340.5 ps
 pins
-``clk_reg`` at its registers       90.3 to 98.9 ps,   66.3 to 72.2 ps,   52.9 to 57.3 ps,
-                                   mean 97.7          mean 71.5          mean 56.7
+``clk_reg`` at its registers       58.1 to 60.1 ps,   42.6 to 44.6 ps,   33.7 to 35.7 ps,
+                                   mean 59.4          mean 43.9          mean 34.9
 ================================== ================== ================== ==================
 
 Each tile's root clock gate sits beside its clock pin, so it sees the clock about 238 ps (SS, the mean)
@@ -141,9 +141,9 @@ Power
 The macro has one supply, ``VDD`` and ``VSS``, brought out on the M9 straps of its grid: 1.6 um
 wide, running the whole height of the macro (y = 1.071 to 307.809 um), a VDD and a VSS strap 1.0
 um apart in each pair and the pairs at a pitch of 5.4 um, 113 VDD and 114 VSS pin shapes in all
-(run r11). The chip's grid must reach these straps on M9; sign-off's drop figures take every strap
+(runs r11 and r13). The chip's grid must reach these straps on M9; sign-off's drop figures take every strap
 as an ideal source. The static IR drop inside the macro is held to 2% of the supply from
-its M9 pins, 1.5% in the top grid and 0.5% inside each tile. Run r11 measured 0.75% at the top and
+its M9 pins, 1.5% in the top grid and 0.5% inside each tile. Run r13 measured 0.90% at the top (VSS, 0.75% on VDD) and
 0.17% in the tile, at the workload's power. The drop of the chip's own grid down to
 the macro comes on top, and the chip's budget must allow for it. Each SRAM is counted at 1.5 mW.
 
@@ -159,9 +159,9 @@ functional mode, where the scan ports keep only a nominal 100 ps outside the mac
 Activity and power
 ------------------
 
-At TT (0.70 V, 25 C) with the testbench's workload activity on the routed netlists of run r11,
-the standard cells draw 190.63 mW when busy (sequential 54.35, combinational 110.22, clock 26.07)
-and 3.15 mW when idle, 1.65% of the busy figure (own power check). The four SRAMs add 11.28 mW,
+At TT (0.70 V, 25 C) with the testbench's workload activity on the routed netlists of run r13,
+the standard cells draw 190.04 mW when busy (sequential 54.42, combinational 109.52, clock 26.09)
+and 3.23 mW when idle, 1.70% of the busy figure (own power check). The four SRAMs add 11.28 mW,
 from their typical model, an estimate. Sign-off's power check gives 7.06 mW for one tile on its
 own workload window at TT.
 

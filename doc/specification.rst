@@ -190,9 +190,13 @@ buffers. Until run r09 most of these sat on shift paths between flops on differe
 since the chains were stitched before the tree; with the chains ordered by leaf after the tree the
 top has 40,900 placed cells, of which 7,468 hold buffers, 3,454 timing-repair buffers, 811 port
 buffers and 778 tree buffers (run r10), and 40,487 in the build of release 1.0, of which 7,252 hold
-buffers, 3,447 timing-repair buffers, 794 port buffers and 826 tree buffers (run r11). What hold buffers remain sit on the ``clk_reg`` shift paths
-with their 150 ps hold uncertainty, on the stream inputs, whose minimum delay at the macro's port
-is 0, and on shift paths where a chain passes from one leaf to the next.
+buffers, 6,051 slew buffers, 3,447 timing-repair buffers, 794 port buffers and 826 tree buffers
+(run r11). Release 1.1 places 31,448 (run r13): 4,182 hold buffers and delay cells, 1,225 slew
+buffers, 2,224 timing-repair buffers, 935 port buffers and 792 tree buffers. The router's repair no
+longer cures noise on nets into or over the tiles, the hold repair may use the delay cells, and the
+timing-driven placer keeps none of its own buffers (run r12). What hold cells remain sit on the
+``clk_reg`` paths with their 150 ps hold uncertainty, on the stream inputs, whose minimum delay at
+the macro's port is 0, and on shift paths where a chain passes from one leaf to the next.
 
 The first synthesis of ``nfp_top`` reports its cells by block against this table. If a block is off
 by more than a tenth, the budget is corrected here with its cause, and no logic is added or removed
@@ -388,18 +392,18 @@ its neighbours are.
 ========================= ======================= ======================= =====================
 Clock arrival             SS                      FF                      Run
 ========================= ======================= ======================= =====================
-Tile ``clk_core`` pins    234.3 to 246.3 ps       160.3 to 167.9 ps       r11
-Tile registers, from pin  230.1 to 247.1 ps       137.0 to 147.4 ps       r11
-Top registers             455.8 to 518.5 ps       291.0 to 321.7 ps       r11
-SRAM clock pins           475.0 to 518.5 ps       302.6 to 321.7 ps       r11
-``clk_reg`` registers     90.3 to 98.9 ps         52.9 to 57.3 ps         r11
+Tile ``clk_core`` pins    257.4 to 286.7 ps       176.8 to 194.0 ps       r13
+Tile registers, from pin  230.1 to 247.1 ps       137.0 to 147.4 ps       r13
+Top registers             494.2 to 538.8 ps       313.3 to 340.5 ps       r13
+SRAM clock pins           530.8 to 538.8 ps       325.4 to 340.5 ps       r13
+``clk_reg`` registers     58.1 to 60.1 ps         33.7 to 35.7 ps         r13
 ========================= ======================= ======================= =====================
 
 The arrivals are taken midway between early and late, on the routed views with their extracted
-parasitics, by the project's skew check. The mean at the top's ``clk_core`` registers is 477.0 ps at
-SS, and a tile's registers, at its pin's arrival plus its own mean of 237.7 ps, arrive at 472.0 to
-484.0 ps, within 7 ps of it. In run r10 the tile pins spread over 246.5 to 276.1 ps and the tiles'
-registers came within 20 ps of the top's mean; the ``clk_reg`` tree then had 55.1 to 56.4 ps.
+parasitics, by the project's skew check. The mean at the top's ``clk_core`` registers is 515.9 ps at
+SS, and a tile's registers, at its pin's arrival plus its own mean of 237.7 ps, arrive at 495.1 to
+524.4 ps, within 21 ps of it. In run r11 the top's mean was 477.0 ps and the tiles' registers came
+within 7 ps of it; the tree of release 1.1 is about 40 ps longer.
 
 The plan had a designed trunk along the spine on M6 and M7 with a non-default rule, tapped once for
 each end zone and each hub. It was tried twice (run r04) and set aside. Below each tap the registers

@@ -24,13 +24,17 @@ r10   nfp_tile   sign-off, PASS    0 (+30.4) 0         +7.6      0          0   
 r10   nfp_top    sign-off, OPEN    0 (+24.3) 0         +9.3      2          0     40,880
 r11   nfp_tile   sign-off, PASS    0 (+33.0) 0         +7.6      0          0     27,900
 r11   nfp_top    sign-off, OPEN    0 (+13.0) 0         +9.5      17         0     40,487
+r12   nfp_top    routed, trials    0 (+35.9) 0         +8.3      8          0     31,448
+r13   nfp_tile   sign-off, PASS    0 (+33.0) 0         +7.6      0          0     27,900
+r13   nfp_top    sign-off, OPEN    0 (+30.3) 0         +8.4      8          0     31,448
 ===== ========== ================= ========= ========= ========= ========== ===== ==================
 
 A positive figure in brackets is the worst slack where no path fails.
 
-Rows r07, r10 and r11 are sign-off's own figures on extracted parasitics, one corner a session. Rows r09
+Rows r07, r10, r11 and r13 are sign-off's own figures on extracted parasitics, one corner a session. Rows r09
 are the flow's final reports of the last trial, which the clean build of r10 repeated exactly (the
-same figures at 4 and at 8 threads).
+same figures at 4 and at 8 threads). Row r12 is the routed repair's figure of trial r12d, which the
+clean build of r13 repeated cell for cell.
 
 RTL freeze
 ----------
