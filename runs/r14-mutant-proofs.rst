@@ -62,5 +62,8 @@ exits with an error.
    FAIL mutant-proof survivor 96: not equivalent, counterexample trace of 53 steps ... (SymbiYosys,
      abc pdr, 4 s)
 
+In a clean clone of commit 583e1de, ``make check-mutant-proofs`` passed again in 5.0 minutes
+(survivor 6 in 44 s, 8 in 296 s, 21 in 1 s).
+
 Not proved: survivor 6 at hub scope, and anything about resets shorter than 24 cycles, scan mode,
 or the qualified outputs beyond the module's ports. Survivors 7 and 10 were not attempted.
