@@ -75,11 +75,22 @@ $(BUILD)/$(1)/place/3_place.odb: $(BUILD)/$(1)/stamps/place.sha
 	$(call carry,global_place,$$(@D),bit_slices.txt scan_chains.txt)
 	$$(call orfs,$(1),place) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+# spare cells, in groups among the units, legalized with every other cell held
+$(BUILD)/$(1)/spares/3_place.odb: $(BUILD)/$(1)/stamps/spares.sha
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/place/3_place.sdc $$(@D)/
+	$(call carry,place,$$(@D),bit_slices.txt scan_chains.txt)
+	DATABASE_IN=$$(abspath $(BUILD)/$(1)/place/3_place.odb) DATABASE_OUT=$$(abspath $$@) \
+	  SPARE_GROUPS=$(abspath flow/$(1)/spares.tcl) BIT_SLICES=$$(abspath $$(@D))/bit_slices.txt \
+	  $(LAYPNR) -exit -no_init $(abspath flow/common/spares.tcl) > $$(@D)/spares.log 2>&1 \
+	  || { tail -20 $$(@D)/spares.log; exit 1; }
+	grep -E "FLW-093[23]" $$(@D)/spares.log
+
 # clock tree, then timing repair against the tree's mean arrival
 $(BUILD)/$(1)/cts/4_cts.odb: $(BUILD)/$(1)/stamps/cts.sha
 	rm -rf $$(@D) && mkdir -p $$(@D)
-	cp $(BUILD)/$(1)/place/3_place.odb $(BUILD)/$(1)/place/3_place.sdc $$(@D)/
-	$(call carry,place,$$(@D),bit_slices.txt scan_chains.txt)
+	cp $(BUILD)/$(1)/spares/3_place.odb $(BUILD)/$(1)/spares/3_place.sdc $$(@D)/
+	$(call carry,spares,$$(@D),bit_slices.txt scan_chains.txt)
 	$$(call orfs,$(1),cts) do-4_1_cts do-4_cts
 
 # global routing with repair on its wires
