@@ -105,8 +105,11 @@ $(foreach level,$(LEVELS),$(eval $(call stamp,$(level),place,\
 LATE_INPUTS_nfp_top = $(TILE_VIEW_FILES)
 FINAL_INPUTS_nfp_top = $(TILE_VIEW_FILES) $(BUILD)/nfp_tile/final/nfp_tile.gds
 
+SPARES_HOOKS = flow/$(1)/spares.tcl $(COMMON)/spares.tcl
+$(foreach level,$(LEVELS),$(eval $(call stamp,$(level),spares,\
+  $(BUILD)/$(level)/place/3_place.odb $(BUILD)/$(level)/place/3_place.sdc $(call SPARES_HOOKS,$(level)) tools/flow.mk,)))
 $(foreach level,$(LEVELS),$(eval $(call stamp,$(level),cts,\
-  $(BUILD)/$(level)/place/3_place.odb $(BUILD)/$(level)/place/3_place.sdc $(call sdc_inputs,$(level)) $(call CTS_HOOKS,$(level)) $(LATE_INPUTS_$(level)) \
+  $(BUILD)/$(level)/spares/3_place.odb $(BUILD)/$(level)/spares/3_place.sdc $(call sdc_inputs,$(level)) $(call CTS_HOOKS,$(level)) $(LATE_INPUTS_$(level)) \
   tools/flow.mk,$(FLOW_DONT_USE_$(level)))))
 $(foreach level,$(LEVELS),$(eval $(call stamp,$(level),global_route,\
   $(BUILD)/$(level)/cts/4_cts.odb $(BUILD)/$(level)/cts/4_cts.sdc $(call sdc_inputs,$(level)) $(call GLOBAL_ROUTE_HOOKS,$(level)) \
@@ -121,14 +124,14 @@ $(eval $(call stamp,nfp_tile,views,$(BUILD)/nfp_tile/final/nfp_tile.gds $(call s
   flow/common/views.tcl tools/flow.mk,$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS)))
 
 # Each stage hands on its constraints beside its database, written by the same recipe.
-STAGE_SDC := floorplan/2_floorplan place/3_place cts/4_cts global_route/5_1_grt route/5_route
+STAGE_SDC := floorplan/2_floorplan place/3_place spares/3_place cts/4_cts global_route/5_1_grt route/5_route
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGE_SDC),\
   $(eval $(BUILD)/$(level)/$(stage).sdc: $(BUILD)/$(level)/$(stage).odb ;)))
 
 include tools/flow.mk
 
 # stage targets of each level
-.PHONY: $(foreach stage,synth floorplan global_place place def picture cts global_route route final \
+.PHONY: $(foreach stage,synth floorplan global_place place spares def picture cts global_route route final \
   routed_picture,$(addprefix $(stage)-,$(LEVELS)))
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth/$(level).v))
 $(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/floorplan/2_floorplan.odb))
@@ -136,6 +139,7 @@ $(foreach level,$(LEVELS),$(eval global_place-$(level): $(BUILD)/$(level)/global
 $(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/place/3_place.odb))
 $(foreach level,$(LEVELS),$(eval def-$(level): $(BUILD)/$(level)/place/$(level).def))
 $(foreach level,$(LEVELS),$(eval picture-$(level): runs/$(level)_placed.png))
+$(foreach level,$(LEVELS),$(eval spares-$(level): $(BUILD)/$(level)/spares/3_place.odb))
 $(foreach level,$(LEVELS),$(eval cts-$(level): $(BUILD)/$(level)/cts/4_cts.odb))
 $(foreach level,$(LEVELS),$(eval global_route-$(level): $(BUILD)/$(level)/global_route/5_1_grt.odb))
 $(foreach level,$(LEVELS),$(eval route-$(level): $(BUILD)/$(level)/route/5_route.odb))
