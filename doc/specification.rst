@@ -489,7 +489,8 @@ the register block.
 Scan
 ----
 
-Every flop is on a scan chain of at most 300 flops. A chain stays within one level and one clock
+Every flop of the design is on a scan chain of at most 300 flops. The spare flops are not (Spare
+cells). A chain stays within one level and one clock
 domain, so no lockup latches are needed. Clock gates take ``scan_en`` on their test input. No chain
 ends on the first stage of a synchronizer.
 
@@ -521,3 +522,67 @@ LVT is the default and is not limited. It also gives the flops and the clock buf
 at most 25% of the cells at each level, and it is kept for the paths that need it most: the dx.dv
 product that feeds the changeover derivative and then every jerk component, the normalizers and
 the 16-bit significand multipliers.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a fault found after tape-out can be fixed by a new set of
+metal and via masks alone. A late fix usually changes one register's next state or one enable in a
+unit, which takes a few gates and now and then a register, so each group holds a small kit of the
+kinds such a patch is built from. The kit is the same in every group:
+
+============== ============================== =======
+Kind           Cell                           Count
+============== ============================== =======
+inverter       ``INVx2_ASAP7_75t_L``          2
+buffer         ``BUFx2_ASAP7_75t_L``          2
+NAND           ``NAND2x1_ASAP7_75t_L``        2
+NOR            ``NOR2x1_ASAP7_75t_L``         2
+AOI            ``AOI21x1_ASAP7_75t_L``        2
+               ``AOI22x1_ASAP7_75t_L``        1
+OAI            ``OAI21x1_ASAP7_75t_L``        2
+               ``OAI22x1_ASAP7_75t_L``        1
+XOR            ``XOR2x1_ASAP7_75t_L``         1
+flip-flop      ``SDFHx1_ASAP7_75t_L``         2
+tie high       ``TIEHIx1_ASAP7_75t_L``        1
+tie low        ``TIELOx1_ASAP7_75t_L``        1
+============== ============================== =======
+
+That is 19 cells and about 2.5 um2 a group. We aim at about 1% of each level's cells. The tile has
+14 groups (266 cells, 0.95% of 28,013 placed cells) and the top 15 groups (285 cells, 0.89% of
+32,153), which costs under half a point of utilization at either level. Since every tile carries
+its own spares, the macro holds 4,541 in all. One group is enough for a patch of about ten gates in
+its unit, and a larger patch can draw on the neighbouring groups.
+
+The groups stand where a late fix would need them, along the data flow:
+
+============= ======================================================================================
+Level         Groups
+============= ======================================================================================
+``nfp_tile``  one in each unit (j operand, slots, difference, pair, kernel, mass, product, sum,
+              operand file, force, accumulator, control), and two between the bit-slice columns, in
+              the gaps at 30% and 70% of the tile's width, halfway up the slice rows
+``nfp_top``   the ingress, each hub's own registers, each hub's list manager and its candidate
+              FIFOs, the drain and the register block
+============= ======================================================================================
+
+A group's anchor is the median position of its unit's named registers after placement. Its cells
+are placed there and legalized into free sites nearby while every other cell is held, so nothing
+of the placement moves. The spare stage runs between placement and the clock tree, so the tree,
+routing, fill and the power grid all see the spares.
+
+Every spare is named ``spare_GROUP_KIND_INDEX`` (``spare_regs_aoi21_0``, say), so that the spare
+list and the checks can find them. Each group's tie-low cell drives every spare input in the group
+on the net ``spare_GROUP_low``. A rewired input that needs a 0 takes that net, and one that needs a
+1 takes the group's free tie-high cell. The spare gates and tie cells are kept out of timing repair
+(dont-touch), so that no repair resizes or removes them.
+
+A spare flop is clocked from the clock net that most of its unit's registers have before the tree
+is built, so the tree builder balances it with them. An ECO that uses it then needs no change to
+the clock tree, and the cost is one clock pin a flop (28 in a tile, 30 at the top), which the
+unit's clock gate stops with the rest when it is idle. Its data, scan input and scan enable are
+tied low. The spare flops are on no scan chain. The chains are stitched before the spares are
+placed, and keeping the spares off them means that a spare taken into use changes neither the
+order nor the length of any chain handed to test. An unused spare holds a constant and needs no
+test. An ECO that uses a spare flop leaves it off the chains, and the chains' flop count for test
+stays as the Scan section gives.
