@@ -9,8 +9,8 @@ CHECK_FF_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 # Views of each level: the final netlist and its extracted parasitics once the level is routed,
 # else a netlist of the placed database with parasitics estimated from the placement. The checks
 # take what the flow has left and never start it: a hash of the source stands in for its date.
-final_ready = $(and $(wildcard $(BUILD)/$(1)/final/$(1).v),$(wildcard $(BUILD)/$(1)/final/$(1).spef))
-views_source = $(if $(call final_ready,$(1)),$(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1).spef,\
+final_ready = $(and $(wildcard $(FINAL_DIR_$(1))/$(1).v),$(wildcard $(FINAL_DIR_$(1))/$(1).spef))
+views_source = $(if $(call final_ready,$(1)),$(FINAL_DIR_$(1))/$(1).v $(FINAL_DIR_$(1))/$(1).spef,\
   $(BUILD)/$(1)/place/3_place.odb)
 VIEWS = $(CHECKS)/views/$(1)/$(1).v
 
@@ -23,11 +23,11 @@ $(CHECKS)/views/$(1)/source.sha: FORCE
 $(CHECKS)/views/$(1)/$(1).v: $(CHECKS)/views/$(1)/source.sha checks/export_views.tcl
 	rm -f $$(@D)/*.v $$(@D)/*.spef $$(@D)/stage $$(@D)/clock_tree $$(@D)/source
 ifneq ($(call final_ready,$(1)),)
-	grep -v -E '^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* +[^ ]+ *\( *\);' $(BUILD)/$(1)/final/$(1).v > $$@.new
-	cp $(BUILD)/$(1)/final/$(1).spef $$(@D)/$(1).spef
+	grep -v -E '^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* +[^ ]+ *\( *\);' $(FINAL_DIR_$(1))/$(1).v > $$@.new
+	cp $(FINAL_DIR_$(1))/$(1).spef $$(@D)/$(1).spef
 	echo routed > $$(@D)/stage
 	echo 1 > $$(@D)/clock_tree
-	echo "routed netlist and extracted parasitics of $(BUILD)/$(1)/final" > $$(@D)/source
+	echo "routed netlist and extracted parasitics of $(FINAL_DIR_$(1))" > $$(@D)/source
 else
 	DATABASE=$(abspath $(BUILD)/$(1)/place/3_place.odb) NETLIST=$$(abspath $$@.new) SPEF=$$(abspath $$(@D)/$(1).spef) \
 	  LIB_FILES='$(CHECK_TT_LIBS) $(if $(filter nfp_top,$(1)),$(SRAM_LIB) $(call tile_lib,typical))' \
@@ -59,11 +59,11 @@ CELL_MODELS := $(CHECKS)/models/cells.v tb/models/ICGx1_ASAP7_75t_L.sv tb/models
 .PHONY: check-slvt
 check-slvt: $(call VIEWS,nfp_tile) $(call VIEWS,nfp_top)
 	python3 checks/slvt.py $(foreach level,$(LEVELS),$(level):synthesized:$(BUILD)/$(level)/synth/$(level).v \
-	  $(if $(call final_ready,$(level)),$(level):routed:$(BUILD)/$(level)/final/$(level).v,\
+	  $(if $(call final_ready,$(level)),$(level):routed:$(FINAL_DIR_$(level))/$(level).v,\
 	  $(level):placed:$(call VIEWS,$(level))))
 
 # scan shift through every chain, the top with each tile as its netlist
-chain_file = $(firstword $(wildcard $(BUILD)/$(1)/final/scan_chains.txt) $(BUILD)/$(1)/place/scan_chains.txt)
+chain_file = $(firstword $(wildcard $(FINAL_DIR_$(1))/scan_chains.txt) $(BUILD)/$(1)/place/scan_chains.txt)
 SCAN_TILE_CHAINS_FILE := $(call chain_file,nfp_tile)
 SCAN_TOP_CHAINS_FILE := $(call chain_file,nfp_top)
 

@@ -47,7 +47,7 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/stamps/synth.sha
 	  DONT_USE_CELLS='$(DONT_USE)' \
 	  LIB_FILES='$(SLOW_LIBS) $(if $(filter nfp_top,$(1)),$(SRAM_LIB) $(abspath $(TILE_VIEWS)/nfp_tile_ss.lib))' \
 	  SYNTH_BLACKBOXES='$(if $(filter nfp_top,$(1)),nfp_tile)' \
-	  VERILOG_FILES='$(abspath $(RTL))' \
+	  VERILOG_FILES='$(abspath $(BASE_RTL))' \
 	  SDC_DIR=/opt/signoff SDC_FILE=$(abspath $(call sdc,$(1))) \
 	  $(GATESYN) --run-record $$(abspath $$(@D))/run.json tools/synth.tcl > $$(@D)/synth.log 2>&1 \
 	  || { tail -20 $$(@D)/synth.log; exit 1; }
@@ -133,8 +133,8 @@ runs/$(1)_placed.png: $(BUILD)/$(1)/place/$(1).def flow/common/picture.tcl
 	  $(OPENROAD) -exit -no_init $(abspath flow/common/picture.tcl) > picture.log 2>&1 \
 	  || { tail picture.log; exit 1; }
 
-runs/$(1)_routed.png: $(BUILD)/$(1)/final/$(1).gds flow/common/picture.tcl
-	cd $(BUILD)/$(1)/final && QT_QPA_PLATFORM=offscreen LEVEL=$(1) ROUTED=1 PICTURE=$$(abspath $$@) \
+runs/$(1)_routed.png: $(FINAL_DIR_$(1))/$(1).gds flow/common/picture.tcl
+	cd $(FINAL_DIR_$(1)) && QT_QPA_PLATFORM=offscreen LEVEL=$(1) ROUTED=1 PICTURE=$$(abspath $$@) \
 	  LEF_FILES='$(PICTURE_LEFS) $(if $(filter nfp_top,$(1)),$(abspath $(TILE_VIEWS)/nfp_tile.lef))' \
 	  $(OPENROAD) -exit -no_init $(abspath flow/common/picture.tcl) > picture.log 2>&1 \
 	  || { tail picture.log; exit 1; }
@@ -194,20 +194,20 @@ eqcheck-nfp_tile: $(BUILD)/nfp_tile/global_place/3_3_place_gp.odb
 # a corner, constraints without the inputs' driving cell), netlist, the SDC of each mode, and the SPEF
 # of each corner as the sign-off run extracted it, so make signoff comes first.
 HANDOFF := $(BUILD)/handoff
-handoff_session = DATABASE=$(abspath $(BUILD)/nfp_top/final/6_final.odb) SPEF=$(abspath $(BUILD)/nfp_top/final/6_final.spef) \
+handoff_session = DATABASE=$(abspath $(FINAL_DIR_nfp_top)/6_final.odb) SPEF=$(abspath $(FINAL_DIR_nfp_top)/6_final.spef) \
   VIEW_SDC=$(abspath $(HANDOFF)/views.sdc) VIEW=$(1) VIEW_FILE=$(abspath $(HANDOFF)/$(2)) LIB_FILES='$(3)' \
   $(LAYPNR) -exit -no_init $(abspath flow/common/views.tcl) > $(HANDOFF)/$(basename $(2)).log 2>&1 \
   || { tail $(HANDOFF)/$(basename $(2)).log; exit 1; }
 
 .PHONY: handoff
-handoff: final-nfp_top $(TILE_VIEW_FILES)
+handoff: routed-nfp_top $(TILE_VIEW_FILES)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	grep -v '^ *set_driving_cell' constraints/nfp_top/func.sdc > $(HANDOFF)/views.sdc
 	$(call handoff_session,abstract,nfp_top.lef,$(SLOW_LIBS) $(SRAM_LIB) $(TILE_VIEWS)/nfp_tile_ss.lib)
 	$(call handoff_session,timing,nfp_top_ss.lib,$(SLOW_LIBS) $(SRAM_LIB) $(TILE_VIEWS)/nfp_tile_ss.lib)
 	$(call handoff_session,timing,nfp_top_tt.lib,$(TYPICAL_LIBS) $(SRAM_LIB) $(TILE_VIEWS)/nfp_tile_tt.lib)
 	$(call handoff_session,timing,nfp_top_ff.lib,$(FAST_LIBS) $(SRAM_LIB) $(TILE_VIEWS)/nfp_tile_ff.lib)
-	cp $(BUILD)/nfp_top/final/nfp_top.gds $(BUILD)/nfp_top/final/nfp_top.v $(HANDOFF)/
+	cp $(FINAL_DIR_nfp_top)/nfp_top.gds $(FINAL_DIR_nfp_top)/nfp_top.v $(HANDOFF)/
 	cp $(BUILD)/nfp_tile/final/nfp_tile.gds $(BUILD)/nfp_tile/final/nfp_tile.v $(HANDOFF)/
 	cp $(TILE_VIEW_FILES) $(HANDOFF)/
 	for level in $(LEVELS); do \
@@ -217,4 +217,49 @@ handoff: final-nfp_top $(TILE_VIEW_FILES)
 	  for mode in func shift; do cp constraints/$$level/$$mode.sdc $(HANDOFF)/$${level}_$$mode.sdc; done; \
 	done
 	cp flow/nfp_tile/bit_slices.tcl $(HANDOFF)/
+	$(foreach level,$(LEVELS),$(PYTHON) eco/spare_list.py $(FINAL_DIR_$(level))/$(level).def \
+	  $(HANDOFF)/$(level)_spares.txt &&) true
+	cp $(ECO)/patch/patch.tcl $(HANDOFF)/nfp_top_eco_patch.tcl
+	cp $(ECO)/final/reports/eco_layers.txt $(HANDOFF)/nfp_top_eco_layers.txt
 	ls -l $(HANDOFF)
+
+# Metal-only ECO of the top on the base's routed database: synthesis of the current RTL with the
+# base's settings, the patch from the two netlists, the spares rewired and their nets routed, then
+# the stock flow's final steps in a folder of their own
+ECO := $(BUILD)/nfp_top/eco
+eco_layer = $(shell sed -n 's/^export $(1) = //p' flow/nfp_top/config.mk)
+
+$(ECO)/synth/nfp_top.v: $(BUILD)/nfp_top/stamps/eco_synth.sha
+	rm -rf $(@D) && mkdir -p $(@D)
+	DESIGN_NAME=nfp_top RESULTS_DIR=$(abspath $(@D)) NUM_CORES=$(THREADS) \
+	  DONT_USE_CELLS='$(DONT_USE)' \
+	  LIB_FILES='$(SLOW_LIBS) $(SRAM_LIB) $(abspath $(TILE_VIEWS)/nfp_tile_ss.lib)' \
+	  SYNTH_BLACKBOXES=nfp_tile VERILOG_FILES='$(abspath $(RTL))' \
+	  SDC_DIR=/opt/signoff SDC_FILE=$(abspath $(call sdc,nfp_top)) \
+	  $(GATESYN) --run-record $(abspath $(@D))/run.json tools/synth.tcl > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -E "FLOW-04[0-2]|PROOF-001" $(@D)/synth.log
+
+$(ECO)/patch/patch.tcl: $(BUILD)/nfp_top/stamps/eco_patch.sha
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(PYTHON) eco/derive_patch.py $(BUILD)/nfp_top/final/6_final.v $(ECO)/synth/nfp_top.v \
+	  $(@D)/changed_registers.txt $(BUILD)/nfp_top/final/6_final.def $@ \
+	  $(SLOW_LIBS) $(SRAM_LIB) $(TILE_VIEWS)/nfp_tile_ss.lib > $(@D)/derive_patch.log 2>&1 \
+	  || { cat $(@D)/derive_patch.log; exit 1; }
+	cat $(@D)/derive_patch.log
+
+$(ECO)/final/nfp_top.gds: $(BUILD)/nfp_top/stamps/eco_final.sha
+	rm -rf $(@D) && mkdir -p $(@D)/reports $(@D)/logs
+	cp $(BUILD)/nfp_top/final/5_route.sdc $(BUILD)/nfp_top/final/6_1_fill.sdc $(BUILD)/nfp_top/final/scan_chains.txt $(@D)/
+	BASE_DATABASE=$(abspath $(BUILD)/nfp_top/final/6_final.odb) PATCH=$(abspath $(ECO)/patch/patch.tcl) \
+	  ECO_LAYERS=$(ECO_LAYERS) MIN_ROUTING_LAYER=$(call eco_layer,MIN_ROUTING_LAYER) \
+	  MAX_ROUTING_LAYER=$(call eco_layer,MAX_ROUTING_LAYER) \
+	  MIN_CLK_ROUTING_LAYER=$(call eco_layer,MIN_CLK_ROUTING_LAYER) \
+	  REPORTS_DIR=$(abspath $(@D))/reports ECO_DATABASE=$(abspath $(@D))/6_1_fill.odb \
+	  $(LAYPNR) -exit -no_init $(abspath eco/eco.tcl) > $(@D)/logs/eco.log 2>&1 \
+	  || { tail -20 $(@D)/logs/eco.log; exit 1; }
+	grep -E "FLW-0943|violations = " $(@D)/logs/eco.log | tail -2
+	$(call orfs,nfp_top,eco/final) do-6_final.sdc do-6_report do-gds
+	cd $(@D) && cp 6_final.def nfp_top.def && cp 6_final.v nfp_top.v && cp 6_final.spef nfp_top.spef
+	$(PYTHON) flow/common/stable_gds.py $(@D)/6_final.gds $@
+	$(PYTHON) eco/layer_diff.py $(BUILD)/nfp_top/final/6_final.def $(@D)/6_final.def $(@D)/reports/eco_layers.txt
