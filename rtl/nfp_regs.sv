@@ -27,7 +27,7 @@ module nfp_regs (
   output logic [1:0]  request_data
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4E46_5001;
+  localparam logic [31:0] ID_VALUE = 32'h4E46_5002;
   localparam logic [1:0] OPERATION_READ = 2'd0;
   localparam logic [1:0] OPERATION_SNAPSHOT = 2'd1;
   localparam logic [1:0] OPERATION_CLEAR = 2'd2;
