@@ -15,6 +15,15 @@ all: place-nfp_tile place-nfp_top
 PACKAGES := rtl/nfp_pkg.sv rtl/nfp_kernel_pkg.sv
 RTL := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
 
+# The released layout is the base of revision 1, and the ECO makes revision 2 from it in metal. The
+# base is synthesized from the RTL with the revision-1 ID, which is the only line that differs.
+BASE_ID := 32'h4E46_5001
+BASE_RTL := $(patsubst rtl/nfp_regs.sv,$(BUILD)/base_rtl/nfp_regs.sv,$(RTL))
+$(BUILD)/base_rtl/nfp_regs.sv: rtl/nfp_regs.sv
+	mkdir -p $(@D)
+	sed -E "s/(ID_VALUE = )32'h[0-9A-Fa-f_]+;/\1$(BASE_ID);/" $< > $@
+	test "$$(diff $< $@ | grep -c '^[<>]')" = 2
+
 # Constraints: the flow reads flow.sdc of its level, which may source the mode files beside it.
 # Until that exists a temporary file in build/flow stands in.
 sdc = $(or $(wildcard constraints/$(1)/flow.sdc),$(BUILD)/flow/$(1).sdc)
@@ -46,6 +55,10 @@ WEAK_CELLS := *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* AOI
   NAND2xp67_* NOR2xp67_* OAI31xp67_*
 FLOW_DONT_USE_nfp_tile := $(FLOW_DONT_USE)
 FLOW_DONT_USE_nfp_top := $(subst *xp*_ASAP7*,$(WEAK_CELLS),$(FLOW_DONT_USE))
+
+# routed result of each level; the top's is its ECO's
+FINAL_DIR_nfp_tile = $(BUILD)/nfp_tile/final
+FINAL_DIR_nfp_top = $(BUILD)/nfp_top/eco/final
 
 # tile views for the top, from the routed tile: abstract, and timing at each corner
 TILE_VIEWS := $(BUILD)/nfp_tile/views
@@ -84,8 +97,8 @@ $(BUILD)/$(1)/stamps/$(2).sha: FORCE $(3)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) $(2): inputs changed"; fi
 endef
 
-SYNTH_INPUTS_nfp_tile = $(RTL) $(call sdc_inputs,nfp_tile) tools/synth.tcl
-SYNTH_INPUTS_nfp_top = $(RTL) $(call sdc_inputs,nfp_top) tools/synth.tcl $(TILE_VIEWS)/nfp_tile_ss.lib $(SRAM_LIB)
+SYNTH_INPUTS_nfp_tile = $(BASE_RTL) $(call sdc_inputs,nfp_tile) tools/synth.tcl
+SYNTH_INPUTS_nfp_top = $(BASE_RTL) $(call sdc_inputs,nfp_top) tools/synth.tcl $(TILE_VIEWS)/nfp_tile_ss.lib $(SRAM_LIB)
 FLOORPLAN_INPUTS_nfp_tile = $(BUILD)/nfp_tile/synth/nfp_tile.v $(call sdc_inputs,nfp_tile) \
   $(call FLOORPLAN_HOOKS,nfp_tile)
 FLOORPLAN_INPUTS_nfp_top = $(BUILD)/nfp_top/synth/nfp_top.v $(call sdc_inputs,nfp_top) \
@@ -123,6 +136,22 @@ $(foreach level,$(LEVELS),$(eval $(call stamp,$(level),final,\
 $(eval $(call stamp,nfp_tile,views,$(BUILD)/nfp_tile/final/nfp_tile.gds $(call sdc_inputs,nfp_tile) \
   flow/common/views.tcl tools/flow.mk,$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS)))
 
+# ECO stages of the top: the revised synthesis, the patch, and the rewired and routed database.
+# The nets that the ECO routes again stay on M2 and M3.
+ECO_LAYERS := M2-M3
+$(eval $(call stamp,nfp_top,eco_synth,$(RTL) $(call sdc_inputs,nfp_top) tools/synth.tcl $(TILE_VIEWS)/nfp_tile_ss.lib \
+  $(SRAM_LIB) tools/flow.mk,$(DONT_USE) $(SLOW_LIBS)))
+$(eval $(call stamp,nfp_top,eco_patch,$(BUILD)/nfp_top/final/6_final.v $(BUILD)/nfp_top/final/6_final.def \
+  $(BUILD)/nfp_top/eco/synth/nfp_top.v eco/derive_patch.py tools/flow.mk,$(SLOW_LIBS)))
+$(eval $(call stamp,nfp_top,eco_final,$(BUILD)/nfp_top/final/6_final.odb $(BUILD)/nfp_top/final/6_final.def \
+  $(BUILD)/nfp_top/eco/patch/patch.tcl eco/eco.tcl eco/layer_diff.py flow/nfp_top/config.mk $(call FINAL_HOOKS,nfp_top) \
+  $(FINAL_INPUTS_nfp_top) tools/flow.mk,$(ECO_LAYERS) $(FLOW_DONT_USE_nfp_top)))
+
+$(addprefix $(BUILD)/nfp_top/final/6_final.,v def odb): $(BUILD)/nfp_top/final/nfp_top.gds ;
+
+.PHONY: eco
+eco: $(BUILD)/nfp_top/eco/final/nfp_top.gds
+
 # Each stage hands on its constraints beside its database, written by the same recipe.
 STAGE_SDC := floorplan/2_floorplan place/3_place spares/3_place cts/4_cts global_route/5_1_grt route/5_route
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGE_SDC),\
@@ -132,7 +161,7 @@ include tools/flow.mk
 
 # stage targets of each level
 .PHONY: $(foreach stage,synth floorplan global_place place spares def picture cts global_route route final \
-  routed_picture,$(addprefix $(stage)-,$(LEVELS)))
+  routed routed_picture,$(addprefix $(stage)-,$(LEVELS)))
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth/$(level).v))
 $(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/floorplan/2_floorplan.odb))
 $(foreach level,$(LEVELS),$(eval global_place-$(level): $(BUILD)/$(level)/global_place/3_3_place_gp.odb))
@@ -145,6 +174,7 @@ $(foreach level,$(LEVELS),$(eval global_route-$(level): $(BUILD)/$(level)/global
 $(foreach level,$(LEVELS),$(eval route-$(level): $(BUILD)/$(level)/route/5_route.odb))
 $(foreach level,$(LEVELS),$(eval final-$(level): $(BUILD)/$(level)/final/$(level).gds))
 $(foreach level,$(LEVELS),$(eval routed_picture-$(level): runs/$(level)_routed.png))
+$(foreach level,$(LEVELS),$(eval routed-$(level): $(FINAL_DIR_$(level))/$(level).gds))
 
 .PHONY: views-nfp_tile pictures congestion_picture-nfp_tile
 views-nfp_tile: $(TILE_VIEW_FILES)
@@ -180,7 +210,7 @@ SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_ARGS ?=
 
 .PHONY: layout signoff signoff-nfp_tile signoff-nfp_top signoff-checks
-layout: final-nfp_tile views-nfp_tile final-nfp_top routed_picture-nfp_tile routed_picture-nfp_top \
+layout: routed-nfp_tile views-nfp_tile routed-nfp_top routed_picture-nfp_tile routed_picture-nfp_top \
   congestion_picture-nfp_tile
 
 signoff-nfp_tile: final-nfp_tile views-nfp_tile
@@ -231,13 +261,13 @@ TILE_CHAINS_AT_TOP := $(shell python3 -c "import re; text = open('rtl/nfp_pkg.sv
   print(int(re.search(r'SCAN_TILE_CHAINS = (\d+);', text)[1]) * int(re.search(r'TILES = (\d+);', text)[1]))")
 
 .PHONY: check-floorplan
-check-floorplan: $(BUILD)/nfp_tile/final/nfp_tile.gds $(BUILD)/nfp_top/final/nfp_top.gds
+check-floorplan: $(FINAL_DIR_nfp_tile)/nfp_tile.gds $(FINAL_DIR_nfp_top)/nfp_top.gds
 	@mkdir -p $(BUILD)/checks/floorplan
 	status=0; \
-	LEVEL=nfp_tile DEF=$(BUILD)/nfp_tile/final/nfp_tile.def LEF_FILES='$(FLOORPLAN_LEFS)' CONFIG=flow/nfp_tile/config.mk \
-	  SCAN_CHAINS=$(TILE_CHAINS) SITES=$(BUILD)/nfp_tile/final/bit_slices.txt \
+	LEVEL=nfp_tile DEF=$(FINAL_DIR_nfp_tile)/nfp_tile.def LEF_FILES='$(FLOORPLAN_LEFS)' CONFIG=flow/nfp_tile/config.mk \
+	  SCAN_CHAINS=$(TILE_CHAINS) SITES=$(FINAL_DIR_nfp_tile)/bit_slices.txt \
 	  openroad -exit -no_init checks/floorplan.tcl > $(BUILD)/checks/floorplan/nfp_tile.log 2>&1 || status=1; \
-	LEVEL=nfp_top DEF=$(BUILD)/nfp_top/final/nfp_top.def CONFIG=flow/nfp_top/config.mk \
+	LEVEL=nfp_top DEF=$(FINAL_DIR_nfp_top)/nfp_top.def CONFIG=flow/nfp_top/config.mk \
 	  SCAN_CHAINS=$(TOP_CHAINS) SCAN_FIRST=$(TILE_CHAINS_AT_TOP) \
 	  LEF_FILES='$(FLOORPLAN_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TILE_VIEWS)/nfp_tile.lef' \
 	  openroad -exit -no_init checks/floorplan.tcl > $(BUILD)/checks/floorplan/nfp_top.log 2>&1 || status=1; \

@@ -3,10 +3,18 @@ include = "signoff/nfp_top.limits.toml"
 design = "design.json"
 patience = 3
 
+# Revision 2 is the base of revision 1 with a metal-only ECO, and files.synth is the synthesis of
+# the revised RTL that the ECO's netlist is proved against.
 [files]
-synth = "build/nfp_top/synth/nfp_top.v"
-def = "build/nfp_top/final/nfp_top.def"
-gds = "build/nfp_top/final/nfp_top.gds"
+synth = "build/nfp_top/eco/synth/nfp_top.v"
+def = "build/nfp_top/eco/final/nfp_top.def"
+gds = "build/nfp_top/eco/final/nfp_top.gds"
+
+[frozen]
+start = "build/nfp_top/final/nfp_top.def"
+keep = ["base_layers", "pins", "outline"]
+layers = ["M8", "V7", "M9", "V8", "V9", "Pad"]
+reason = "the ECO to revision 2 rewires four spare cells and routes nine nets on M1 to M7, so every cell, the pins, the outline and the power layers above M7 stay as the base's"
 
 [[mode]]
 name = "func"

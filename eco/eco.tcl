@@ -1,0 +1,69 @@
+# Metal-only ECO on the base's routed database: the patch rewires spare cells, and only the nets
+# whose pins changed are routed again
+read_db $::env(BASE_DATABASE)
+source $::env(PATCH)
+
+set block [ord::get_db_block]
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
+
+# rewiring: every pin that the patch names leaves its net and joins the patch's net
+set touched {}
+set emptied {}
+foreach connection $eco_connections {
+  lassign $connection instance pin name
+  set inst [$block findInst $instance]
+  if {$inst eq "NULL"} {
+    utl::error FLW 940 "ECO: no instance $instance"
+  }
+  if {$instance ni $eco_rewired && ![string match spare_* $instance]} {
+    utl::error FLW 941 "ECO: $instance is neither a spare cell nor a buffer ahead of a changed register"
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 942 "ECO: no pin $pin on $instance"
+  }
+  # spares are dont-touch until the ECO takes them
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  if {[$iterm getNet] ne "NULL"} {
+    lappend touched [$iterm getNet]
+    lappend emptied [$iterm getNet]
+    $iterm disconnect
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $net setSigType SIGNAL
+  }
+  $iterm connect $net
+  $inst setDoNotTouch $held
+  lappend touched $net
+}
+
+# A net that lost a pin loses its wire and is routed again. One that only gained pins keeps its
+# wire, and the router joins the new pins to it. Both stay on the ECO's layers.
+set touched [lsort -unique $touched]
+foreach net [lsort -unique $emptied] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set rerouted [lsort -unique [concat $emptied [lmap net $touched {
+  if {[$net getWire] ne "NULL"} continue
+  set net
+}]]]
+set_net_routing -layers $::env(ECO_LAYERS) [lmap net $rerouted { $net getName }]
+global_route -end_incremental
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+utl::info FLW 943 "ECO: [llength $eco_connections] connections, [llength $touched] nets routed again"
+set stream [open $::env(REPORTS_DIR)/eco_nets.txt w]
+foreach net $touched {
+  puts $stream [$net getName]
+}
+close $stream
+write_db $::env(ECO_DATABASE)
