@@ -180,7 +180,8 @@ a read-only register are acknowledged and ignored.
 ========== =============== ====== ======== =====================================================
 Address    Name            Access Reset    Function
 ========== =============== ====== ======== =====================================================
-0x0000     ``ID``          RO     see text 0x4E465001
+0x0000     ``ID``          RO     0x4E465002 macro and revision: 0x4E ('N'), 0x46 ('F'),
+                                           0x50 ('P'), then the revision, 0x02
 0x0004     ``CTRL``        RW     0x1      [0] ``LIST_EN``: result records carry list beats,
                                            read when each sweep's results are formed
 0x0008     ``SCRATCH``     RW     0x0      free for software, register domain
@@ -270,3 +271,17 @@ Scan
 to 299 the top's ``clk_core`` chains and bits 300 and 301 its ``clk_reg`` chains. Each chain holds at
 most 300 flops of one level and one clock domain. In shift mode both clocks run at 100 MHz with
 ``scan_en`` at 1, and the resets are held inactive.
+
+Revision history
+----------------
+
+The revision is the low byte of ``ID``. Software can tell the two revisions apart by it alone, and
+nothing else seen at the ports or registers differs between them.
+
+======== ============ ===========================================================================
+Revision ``ID``       Change
+======== ============ ===========================================================================
+1        0x4E465001   first release (1.0 and 1.1)
+2        0x4E465002   ``ID`` reads revision 2. Made from revision 1's layout by a metal-only ECO
+                      with spare cells (release 1.2)
+======== ============ ===========================================================================

@@ -586,3 +586,29 @@ placed, and keeping the spares off them means that a spare taken into use change
 order nor the length of any chain handed to test. An unused spare holds a constant and needs no
 test. An ECO that uses a spare flop leaves it off the chains, and the chains' flop count for test
 stays as the Scan section gives.
+
+Revision 2 by a metal-only ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 2 differs from revision 1 in one line of the register block: ``ID`` reads 0x4E465002. It
+is made from revision 1's routed top by a metal-only ECO, so every cell, the pins, the outline, the
+tiles and the power layers stay as the base's. ``make`` builds the base first, from the RTL with the
+revision-1 ID, and the ECO stage in ``eco/`` then works on its routed database.
+
+The patch is derived from two netlists. The current RTL is synthesized with the base's settings, and
+``eco/derive_patch.py`` simulates every register's next state in that netlist and in the base's
+routed netlist over the same random register, macro and port values. Only ``reg_rdata[0]`` and
+``reg_rdata[1]`` differ. Where they differ, the base holds the old ID bit, so the new next state is
+the old one with one term cleared (bit 0) or set (bit 1). That term is the condition under which
+the register block loads ``ID``, and the base already has it as the AND of two of its nets, which
+the script finds by their simulated values among the nets that feed the two registers. Each bit
+then takes an
+AOI21 and an inverter from the register block's spare group, at the input of the hold cells ahead
+of the register, so that the new path keeps their delay. The script checks the patched next state
+against the revised netlist before it writes the patch.
+
+``eco/eco.tcl`` rewires the four spares and the two hold cells' inputs on the base's database.
+Nets that lost a pin lose their wire and are routed again on M2 and M3, and nets that only gained
+pins keep their wire, which the router extends. The stock flow's final steps then extract and write
+the ECO's views. The sign-off command's ``frozen`` check compares the result with the base, and its
+``equiv`` and ``rtl`` checks prove the ECO's netlist against the revised synthesis and the RTL.
