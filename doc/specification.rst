@@ -608,7 +608,12 @@ of the register, so that the new path keeps their delay. The script checks the p
 against the revised netlist before it writes the patch.
 
 ``eco/eco.tcl`` rewires the four spares and the two hold cells' inputs on the base's database.
-Nets that lost a pin lose their wire and are routed again on M2 and M3, and nets that only gained
-pins keep their wire, which the router extends. The stock flow's final steps then extract and write
-the ECO's views. The sign-off command's ``frozen`` check compares the result with the base, and its
+A net that lost a pin loses its wire and is routed again on M2 and M3. A net that only gained pins
+keeps its wire, which the router extends, and it is held to M2 and M3 too where its wire lies
+there. The router joins a new pin to an existing net where that net's wire runs, so the patch
+script prefers, among the pairs of nets that give the term, the pair on the lowest layers. The
+stock flow's final steps then extract and write the ECO's views. The ECO changes wiring on M1 to
+M4 and the vias V1 to V3 only: M4 because two of the nets that lost a pin had run on it and one
+joined net runs there. M5 to M9, their vias, every cell, the fill, the pins and the outline stay
+as the base's. The sign-off command's ``frozen`` check compares the result with the base, and its
 ``equiv`` and ``rtl`` checks prove the ECO's netlist against the revised synthesis and the RTL.

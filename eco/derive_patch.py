@@ -300,6 +300,21 @@ def read_def_spares(path):
     return places
 
 
+def read_def_top_layers(path):
+    """Net name to the highest metal layer number of its routed wire."""
+    with open(path) as stream:
+        text = stream.read()
+    section = text.split("\nNETS", 1)[1].split("\nEND NETS", 1)[0]
+    layers = {}
+    for block in section.split(";"):
+        words = block.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        numbers = [int(layer) for layer in re.findall(r"(?:ROUTED|NEW)\s+M(\d+)", block)]
+        layers[words[1]] = max(numbers, default=0)
+    return layers
+
+
 def main():
     base_path, revised_path, changed_path, def_path, patch_path, *liberty = sys.argv[1:]
     cells = read_liberty(liberty)
@@ -344,9 +359,16 @@ def main():
         used.add(best[0])
         return best[0]
 
+    # candidate nets: those that feed the registers of the changed registers' units
+    units = {register.split(".")[0] for register in changed}
     cones = set()
-    for register in changed:
-        cones |= base.cone(base.instances[register][1]["D"][0])
+    for name, (master, pins) in base.instances.items():
+        if name.split(".")[0] in units and master in cells and cells[master][2] and "D" in pins:
+            cones |= base.cone(pins["D"][0])
+
+    # An existing net that the patch joins keeps its wire, and the router joins the new pin where
+    # that wire runs, so nets on low layers are preferred.
+    top_layer = read_def_top_layers(def_path)
 
     for register in changed:
         if register not in base.instances or register not in revised.instances:
@@ -367,18 +389,17 @@ def main():
         # the term: a net of the base, or the AND of two nets, in the cones of the changed registers
         candidates = sorted(net for net in cones if net != base_d)
         signatures = {net: base.value(net) for net in candidates}
-        single = [net for net in candidates if signatures[net] == delta]
+        single = sorted((net for net in candidates if signatures[net] == delta),
+                        key=lambda net: (top_layer.get(net, 0), net))
         pair = None
         if not single:
             covering = [net for net in candidates if signatures[net] & delta == delta and signatures[net] != MASK]
-            for index, first in enumerate(covering):
-                for second in covering[index + 1:]:
-                    if signatures[first] & signatures[second] == delta:
-                        pair = (first, second)
-                        break
-                if pair:
-                    break
-            if pair is None:
+            pairs = [(first, second) for index, first in enumerate(covering) for second in covering[index + 1:]
+                     if signatures[first] & signatures[second] == delta]
+            if pairs:
+                pair = min(pairs, key=lambda item: (max(top_layer.get(net, 0) for net in item),
+                                                    sum(top_layer.get(net, 0) for net in item), item))
+            else:
                 sys.exit(f"FAIL {register}: no net or pair of nets of the base gives the changed term")
 
         x, y = places[register][1], places[register][2]
@@ -428,6 +449,11 @@ def main():
         stream.write("set eco_rewired {\n")
         for instance in rewired:
             stream.write(f"  {{{instance}}}\n")
+        stream.write("}\n")
+        stream.write("# highest metal layer of each existing net that the patch joins\n")
+        stream.write("set eco_net_layers {\n")
+        for net in sorted({net for _, _, net in connections if net in top_layer}):
+            stream.write(f"  {{{net}}} {top_layer[net]}\n")
         stream.write("}\n")
         stream.write("set eco_connections {\n")
         for instance, pin, net in connections:

@@ -26,7 +26,7 @@ foreach connection $eco_connections {
     utl::error FLW 942 "ECO: no pin $pin on $instance"
   }
   # spares are dont-touch until the ECO takes them
-  set held [$inst isDoNotTouch]
+  set kept [$inst isDoNotTouch]
   $inst setDoNotTouch 0
   if {[$iterm getNet] ne "NULL"} {
     lappend touched [$iterm getNet]
@@ -39,7 +39,7 @@ foreach connection $eco_connections {
     $net setSigType SIGNAL
   }
   $iterm connect $net
-  $inst setDoNotTouch $held
+  $inst setDoNotTouch $kept
   lappend touched $net
 }
 
@@ -51,11 +51,18 @@ foreach net [lsort -unique $emptied] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set rerouted [lsort -unique [concat $emptied [lmap net $touched {
-  if {[$net getWire] ne "NULL"} continue
-  set net
-}]]]
-set_net_routing -layers $::env(ECO_LAYERS) [lmap net $rerouted { $net getName }]
+# A net that keeps a wire lying within the ECO's layers is held to them as well; one whose wire
+# runs higher keeps its whole range, since a narrower one would have it routed anew.
+set top [string range [lindex [split $::env(ECO_LAYERS) -] end] 1 end]
+set held {}
+foreach net $touched {
+  set name [$net getName]
+  if {[$net getWire] eq "NULL" || ([dict exists $eco_net_layers $name]
+      && [dict get $eco_net_layers $name] <= $top)} {
+    lappend held $name
+  }
+}
+set_net_routing -layers $::env(ECO_LAYERS) $held
 global_route -end_incremental
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1

@@ -13,8 +13,8 @@ gds = "build/nfp_top/eco/final/nfp_top.gds"
 [frozen]
 start = "build/nfp_top/final/nfp_top.def"
 keep = ["base_layers", "pins", "outline"]
-layers = ["M8", "V7", "M9", "V8", "V9", "Pad"]
-reason = "the ECO to revision 2 rewires four spare cells and routes nine nets on M1 to M7, so every cell, the pins, the outline and the power layers above M7 stay as the base's"
+layers = ["M5", "V4", "M6", "V5", "M7", "V6", "M8", "V7", "M9", "V8", "V9", "Pad"]
+reason = "the ECO to revision 2 rewires four spare cells and two hold cells' inputs and routes ten nets on M1 to M4, so every cell and its place, the fill, the pins, the outline and the layers from M5 up stay as the base's"
 
 [[mode]]
 name = "func"
