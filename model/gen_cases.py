@@ -380,6 +380,44 @@ def odd_lists():
     return case
 
 
+def force_sums(i, j_particles, case):
+    sums = [0, 0, 0]
+    for j in j_particles:
+        if j.index != i.index:
+            words = model.pair_trace(j, i, case.scale, case.threshold)["force"]
+            sums = [(total + word) & model.MASK64 for total, word in zip(sums, words)]
+    return sums
+
+
+def odd_loads():
+    """A full sweep, then sweeps of 31, 29, ..., 1 i-particles.
+
+    The sweep of 2t + 1 i-particles loads slot 0 of tile t alone. That slot still holds the sums of
+    the sweep before, and only its own i record can clear them, because no load of slot 1 follows."""
+    rng = random.Random(1212)
+    case = Case("odd_loads", r_out=0.5, threshold=0.3)
+    counts = [32] + list(range(31, 0, -2))
+    next_id = iter(indices(rng, 6 + sum(counts)))
+    centre = [-0.8, 0.4, 1.9]
+    j_particles = [make(rng, next(next_id), inside(rng, centre, 0.12), case.r_out) for _ in range(6)]
+
+    sweeps = []
+    for count in counts:
+        i_particles = [make(rng, next(next_id), inside(rng, centre, 0.12), case.r_out) for _ in range(count)]
+        case.i(i_particles)
+        case.j(j_particles)
+        case.end()
+        sweeps.append(i_particles)
+
+    # slot 0 of tile t holds nonzero sums before the sweep that loads it alone
+    for before, after in zip(sweeps, sweeps[1:]):
+        tile = len(after) // 2
+        assert len(after) % 2 == 1 and len(before) > 2 * tile + 1
+        assert any(force_sums(before[2 * tile], j_particles, case)), tile
+        assert any(force_sums(after[2 * tile], j_particles, case)), tile
+    return case
+
+
 # spread: rounding corners in every tile
 #
 # The i-particles sit at four sites, eight at each, and the eight of a site belong to eight different
@@ -911,7 +949,7 @@ def main():
     basic_case = basic()
     results = [basic_case.write(), basic_case.write(list_enable=False, name="basic_nolist")]
     for builder in (lists, workload, clustered, allneighbors, config_mid, protocol, partial, two_sweeps, spread,
-                    odd_lists):
+                    odd_lists, odd_loads):
         results.append(builder().write())
     for name, beats_in, beats_out, macro in results:
         print("%-14s %8d %10d %10d" % (name, beats_in // 3, beats_in, beats_out))

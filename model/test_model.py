@@ -389,7 +389,7 @@ def test_cases():
     # committed cases replay to their expected beats
     folder = os.path.join(ROOT, "tests", "cases")
     names = sorted(name[:-len(".in.hex")] for name in os.listdir(folder) if name.endswith(".in.hex"))
-    check(len(names) == 12, "twelve cases in tests/cases, found %d" % len(names))
+    check(len(names) == 13, "thirteen cases in tests/cases, found %d" % len(names))
     for name in names:
         beats = model.read_hex(os.path.join(folder, name + ".in.hex"))
         expected = model.read_hex(os.path.join(folder, name + ".out.hex"))

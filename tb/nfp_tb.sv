@@ -825,6 +825,8 @@ module nfp_tb;
     check_registers("spread");
     run_case("odd_lists");
     check_registers("odd_lists");
+    run_case("odd_loads");
+    check_registers("odd_loads");
 
     // the list-free form of basic must equal the basic_nolist case
     basic = get_case("basic");
