@@ -15,7 +15,7 @@ module nfp_tb;
   localparam logic [15:0] ADDR_HOLD_CYCLES = 16'h001C;
   localparam logic [15:0] ADDR_ERR_CLEAR = 16'h0020;
 
-  localparam logic [31:0] ID_VALUE = 32'h4E465001;
+  localparam logic [31:0] ID_VALUE = 32'h4E465002;
   localparam logic [31:0] CTRL_RESET = 32'h1;
 
   localparam logic [31:0] STATUS_CFG_LOADED = 32'h001;
@@ -825,6 +825,8 @@ module nfp_tb;
     check_registers("spread");
     run_case("odd_lists");
     check_registers("odd_lists");
+    run_case("odd_loads");
+    check_registers("odd_loads");
 
     // the list-free form of basic must equal the basic_nolist case
     basic = get_case("basic");
