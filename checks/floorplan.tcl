@@ -308,20 +308,27 @@ for {set chain $first} {$chain < $first + $expected} {incr chain} {
   if {$flops > 300} { lappend problems "chain $chain holds $flops flops" }
   if {[llength [lsort -unique $clocks]] != 1} { lappend problems "chain $chain mixes clocks [lsort -unique $clocks]" }
 }
+# The spare flops (spare_GROUP_flop_N) stay off the chains by design, so that an ECO that uses one
+# changes no chain (specification, Spare cells); they are counted apart.
 set total 0
 set unchained 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] ne "CORE"} { continue }
   if {[$inst findITerm CLK] eq "NULL" || [regexp {^ICG} [$master getName]]} { continue }
   if {[regexp {^(DFF|SDF|DHL|DLL)} [$master getName]]} {
+    if {[regexp {^spare_[A-Za-z0-9_]+_flop_[0-9]+$} [$inst getName]] && ![dict exists $seen [$inst getName]]} {
+      incr spares
+      continue
+    }
     incr total
     if {![dict exists $seen [$inst getName]]} { incr unchained }
   }
 }
 set twice [llength [lmap {name count} $seen {if {$count > 1} {set name} else continue}]]
 verdict scan_chains [expr {$chains == $expected && [llength $problems] == 0 && $unchained == 0 && $twice == 0}] \
-  "$chains of $expected chains traced, longest $longest flops, $total flops, $unchained on no chain, $twice on two [lrange $problems 0 4]"
+  "$chains of $expected chains traced, longest $longest flops, $total flops, $unchained on no chain, $twice on two, $spares spare flops off the chains by design [lrange $problems 0 4]"
 
 # bit-slice registers near their scripted sites
 if {[info exists ::env(SITES)] && $::env(SITES) ne ""} {
