@@ -174,6 +174,39 @@ and the register block keep switching. The clocks keep running, and the next rec
 once. The specification limits the standard-cell power when idle to 15% of that of the sustained
 workload at TT.
 
+Spare cells and ECOs
+--------------------
+
+Both levels carry spare cells for metal-only changes, in groups of 19 along the data flow (the
+Specification, Spare cells): 266 in each tile and 285 at the top. ``make handoff`` writes
+``nfp_tile_spares.txt`` and ``nfp_top_spares.txt``, with each spare's group, kind, cell, place and
+whether an ECO has taken it. Revision 2 took four spares of the top's register-block group
+(``spare_regs_aoi21_0`` and ``_1``, ``spare_regs_inv_0`` and ``_1``), and its patch is handed over
+as ``nfp_top_eco_patch.tcl`` with the wiring it changed, net by net and layer by layer, in
+``nfp_top_eco_layers.txt``.
+
+The next ECO starts from the released top's routed database and runs the same stage:
+
+1. Change the RTL and its testbench. The base stays buildable: ``make`` synthesizes the base from
+   the RTL with the base's ``ID`` (``BASE_ID`` in the Makefile), which must be the only line that
+   differs, or the build stops. A second ECO on top of revision 2 starts from revision 2's
+   database: point the stage's base database at ``build/nfp_top/eco/final`` and give it a folder
+   of its own.
+2. ``make eco`` synthesizes the current RTL with the base's settings, derives the patch
+   (``build/nfp_top/eco/patch``), rewires the spares on the base's database, routes the changed
+   nets and writes the views to ``build/nfp_top/eco/final``. The patch script handles a register
+   whose new next state is its old one with one term cleared or set, where the term is a net of
+   the base or the AND of two nets. It stops with a FAIL line on anything else, and such a patch is
+   then written by hand in the same form (``eco_rewired`` and ``eco_connections``).
+3. Read ``reports/eco_layers.txt``: it lists every net whose wiring changed and the layers it
+   touched. The ``layers`` entry of ``[frozen]`` in the top's sign-off configuration names the
+   layers that must stay as the base's.
+4. ``make signoff``: ``frozen`` compares the result with the base (cells, places, fill, pins,
+   outline and the named layers), and ``equiv`` and ``rtl`` prove the ECO's netlist against the
+   revised synthesis and the RTL.
+
+The tile is not touched by a top ECO. Its views and GDS stay byte for byte as released.
+
 Estimated and open
 ------------------
 
