@@ -9,18 +9,18 @@ nfp_tile,bench_hold_cycles,0
 nfp_tile,bench_idle_end_ns,10875
 nfp_tile,bench_idle_start_ns,8675
 nfp_tile,bench_sweep_pairs_per_kcycle,5333
-nfp_tile,cell_area_um2,4171.73
+nfp_tile,cell_area_um2,4188.03
 nfp_tile,core_area_um2,6478.65
 nfp_tile,die_area_um2,6852.83
 nfp_tile,excepted_endpoints,0
 nfp_tile,exceptions,2
-nfp_tile,hold_slack_ns,0.007563
+nfp_tile,hold_slack_ns,0.007453
 nfp_tile,period_ns,1
-nfp_tile,power_mw,7.05731
-nfp_tile,setup_slack_ns,0.032955
+nfp_tile,power_mw,7.02995
+nfp_tile,setup_slack_ns,0.035021
 nfp_tile,synth_cells,24670
 nfp_tile,timed_endpoints,16628
-nfp_tile,wire_length_um,124657
+nfp_tile,wire_length_um,125133
 nfp_top,bench_allneighbors_hold_cycles,0
 nfp_top,bench_allneighbors_pairs_per_kcycle,5333
 nfp_top,bench_busy_end_ns,6799
@@ -31,16 +31,16 @@ nfp_top,bench_hold_cycles,0
 nfp_top,bench_idle_end_ns,10875
 nfp_top,bench_idle_start_ns,8675
 nfp_top,bench_sweep_pairs_per_kcycle,5333
-nfp_top,cell_area_um2,5635.87
+nfp_top,cell_area_um2,5702.56
 nfp_top,core_area_um2,188154
 nfp_top,die_area_um2,190147
 nfp_top,excepted_endpoints,292
 nfp_top,exceptions,18
-nfp_top,hold_slack_ns,0.00838
+nfp_top,hold_slack_ns,0.01037
 nfp_top,max_delays_ns,1
 nfp_top,period_ns,1
-nfp_top,power_mw,138.889
-nfp_top,setup_slack_ns,0.030302
-nfp_top,synth_cells,22051
+nfp_top,power_mw,138.456
+nfp_top,setup_slack_ns,0.044982
+nfp_top,synth_cells,22422
 nfp_top,timed_endpoints,44790
-nfp_top,wire_length_um,572750
+nfp_top,wire_length_um,573237
