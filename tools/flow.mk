@@ -255,7 +255,7 @@ $(ECO)/final/nfp_top.gds: $(BUILD)/nfp_top/stamps/eco_final.sha
 	  ECO_LAYERS=$(ECO_LAYERS) MIN_ROUTING_LAYER=$(call eco_layer,MIN_ROUTING_LAYER) \
 	  MAX_ROUTING_LAYER=$(call eco_layer,MAX_ROUTING_LAYER) \
 	  MIN_CLK_ROUTING_LAYER=$(call eco_layer,MIN_CLK_ROUTING_LAYER) \
-	  REPORTS_DIR=$(abspath $(@D))/reports ECO_DATABASE=$(abspath $(@D))/6_1_fill.odb \
+	  REPORTS_DIR=$(abspath $(@D))/reports ECO_DATABASE=$(abspath $(@D))/6_1_fill.odb TOOL_HOOKS=$(abspath tools) \
 	  $(LAYPNR) -exit -no_init $(abspath eco/eco.tcl) > $(@D)/logs/eco.log 2>&1 \
 	  || { tail -20 $(@D)/logs/eco.log; exit 1; }
 	grep -E "FLW-0943|violations = " $(@D)/logs/eco.log | tail -2
