@@ -144,7 +144,7 @@ $(eval $(call stamp,nfp_top,eco_synth,$(RTL) $(call sdc_inputs,nfp_top) tools/sy
 $(eval $(call stamp,nfp_top,eco_patch,$(BUILD)/nfp_top/final/6_final.v $(BUILD)/nfp_top/final/6_final.def \
   $(BUILD)/nfp_top/eco/synth/nfp_top.v eco/derive_patch.py tools/flow.mk,$(SLOW_LIBS)))
 $(eval $(call stamp,nfp_top,eco_final,$(BUILD)/nfp_top/final/6_final.odb $(BUILD)/nfp_top/final/6_final.def \
-  $(BUILD)/nfp_top/eco/patch/patch.tcl eco/eco.tcl eco/layer_diff.py flow/nfp_top/config.mk $(call FINAL_HOOKS,nfp_top) \
+  $(BUILD)/nfp_top/eco/patch/patch.tcl eco/eco.tcl tools/eco_net_layers.tcl eco/layer_diff.py flow/nfp_top/config.mk $(call FINAL_HOOKS,nfp_top) \
   $(FINAL_INPUTS_nfp_top) tools/flow.mk,$(ECO_LAYERS) $(FLOW_DONT_USE_nfp_top)))
 
 $(addprefix $(BUILD)/nfp_top/final/6_final.,v def odb): $(BUILD)/nfp_top/final/nfp_top.gds ;

@@ -62,7 +62,7 @@ foreach net $touched {
     lappend held $name
   }
 }
-set_net_routing -layers $::env(ECO_LAYERS) $held
+source $::env(TOOL_HOOKS)/eco_net_layers.tcl
 global_route -end_incremental
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
