@@ -11,7 +11,7 @@ Views
 
 ``make handoff`` writes the views below to ``build/handoff`` from the routed databases of both
 levels. It runs after ``make signoff``, whose extraction gives the SPEF files. The last column says
-which check read each view in run r13, the build of release 1.1.
+which check read each view in run r16, the build of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +37,7 @@ which check read each view in run r13, the build of release 1.1.
      - sign-off (design, equiv, gatesim) and the own checks (scan shift, flat timing, power, skew)
    * - ``nfp_top_ss.spef`` and the others of each level and corner
      - SPEF at SS, TT and FF as sign-off extracted them; on ASAP7 its extraction has one set of
-       RC rules, so the three files of a level are the same (run r13)
+       RC rules, so the three files of a level are the same (run r16)
      - sign-off's parasitics, slack and power checks
    * - ``nfp_top_func.sdc`` and the others of each level and mode
      - the SDC of each mode of each level
@@ -70,21 +70,23 @@ East         ``m_axis_``, the other half of the scan ports
 Clocks and port timing
 ----------------------
 
-Insertion delay from each clock port, measured on the routed views of run r13 (own skew check,
+Insertion delay from each clock port, measured on the routed views of run r16 (own skew check,
 each corner in its own session):
 
 ================================== ================== ================== ==================
 Clock arrival                      SS                 TT                 FF
 ================================== ================== ================== ==================
-``clk_core`` at the top's          494.2 to 538.8 ps, 379.5 to 411.1 ps, 313.3 to 340.5 ps,
-registers                          mean 515.9         mean 395.2         mean 327.3
-``clk_core`` at the tiles' clock   257.4 to 286.7 ps  205.9 to 227.3 ps  176.8 to 194.0 ps
+``clk_core`` at the top's          471.0 to 523.9 ps, 365.5 to 398.2 ps, 303.9 to 326.8 ps,
+registers                          mean 496.4         mean 381.1         mean 315.5
+``clk_core`` at the tiles' clock   252.9 to 267.3 ps  202.4 to 212.2 ps  171.5 to 181.1 ps
 pins (each tile's root gate)
-``clk_core`` at the SRAM clock     530.8 to 538.8 ps  399.7 to 411.1 ps  325.4 to 340.5 ps
+``clk_core`` at the SRAM clock     506.4 to 523.9 ps  388.9 to 398.2 ps  320.4 to 326.8 ps
 pins
-``clk_reg`` at its registers       58.1 to 60.1 ps,   42.6 to 44.6 ps,   33.7 to 35.7 ps,
-                                   mean 59.4          mean 43.9          mean 34.9
+``clk_reg`` at its registers       62.5 to 63.1 ps,   45.8 to 46.4 ps,   36.2 to 36.8 ps,
+                                   mean 62.8          mean 46.1          mean 36.5
 ================================== ================== ================== ==================
+
+The top's registers include its 30 spare flops, which the tree clocks with their units.
 
 Each tile's root clock gate sits beside its clock pin, so it sees the clock about 238 ps (SS, the mean)
 earlier than the tile's registers; its enable comes from a hub register, and the tile's ``clk_en``
@@ -141,10 +143,10 @@ Power
 The macro has one supply, ``VDD`` and ``VSS``, brought out on the M9 straps of its grid: 1.6 um
 wide, running the whole height of the macro (y = 1.071 to 307.809 um), a VDD and a VSS strap 1.0
 um apart in each pair and the pairs at a pitch of 5.4 um, 113 VDD and 114 VSS pin shapes in all
-(runs r11 and r13). The chip's grid must reach these straps on M9; sign-off's drop figures take every strap
+(runs r11, r13 and r16). The chip's grid must reach these straps on M9; sign-off's drop figures take every strap
 as an ideal source. The static IR drop inside the macro is held to 2% of the supply from
-its M9 pins, 1.5% in the top grid and 0.5% inside each tile. Run r13 measured 0.90% at the top (VSS, 0.75% on VDD) and
-0.17% in the tile, at the workload's power. The drop of the chip's own grid down to
+its M9 pins, 1.5% in the top grid and 0.5% inside each tile. Run r16 measured 0.90% at the top (worst rail) and
+0.14% in the tile, at the workload's power. The drop of the chip's own grid down to
 the macro comes on top, and the chip's budget must allow for it. Each SRAM is counted at 1.5 mW.
 
 Scan
@@ -159,10 +161,10 @@ functional mode, where the scan ports keep only a nominal 100 ps outside the mac
 Activity and power
 ------------------
 
-At TT (0.70 V, 25 C) with the testbench's workload activity on the routed netlists of run r13,
-the standard cells draw 190.04 mW when busy (sequential 54.42, combinational 109.52, clock 26.09)
-and 3.23 mW when idle, 1.70% of the busy figure (own power check). The four SRAMs add 11.28 mW,
-from their typical model, an estimate. Sign-off's power check gives 7.06 mW for one tile on its
+At TT (0.70 V, 25 C) with the testbench's workload activity on the routed netlists of run r16,
+the standard cells draw 189.44 mW when busy (sequential 55.03, combinational 108.91, clock 25.49)
+and 3.29 mW when idle, 1.74% of the busy figure (own power check). The four SRAMs add 11.28 mW,
+from their typical model, an estimate. Sign-off's power check gives 7.03 mW for one tile on its
 own workload window at TT.
 
 Idle behaviour

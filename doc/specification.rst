@@ -194,7 +194,9 @@ buffers, 6,051 slew buffers, 3,447 timing-repair buffers, 794 port buffers and 8
 (run r11). Release 1.1 places 31,448 (run r13): 4,182 hold buffers and delay cells, 1,225 slew
 buffers, 2,224 timing-repair buffers, 935 port buffers and 792 tree buffers. The router's repair no
 longer cures noise on nets into or over the tiles, the hold repair may use the delay cells, and the
-timing-driven placer keeps none of its own buffers (run r12). What hold cells remain sit on the
+timing-driven placer keeps none of its own buffers (run r12). Release 1.2 places 32,133 (run r15),
+285 of them spare cells, with 4,598 hold buffers and delay cells, 1,342 slew buffers, 2,065
+timing-repair buffers, 937 port buffers and 797 tree buffers. What hold cells remain sit on the
 ``clk_reg`` paths with their 150 ps hold uncertainty, on the stream inputs, whose minimum delay at
 the macro's port is 0, and on shift paths where a chain passes from one leaf to the next.
 

@@ -29,15 +29,18 @@ r13   nfp_tile   sign-off, PASS    0 (+33.0) 0         +7.6      0          0   
 r13   nfp_top    sign-off, OPEN    0 (+30.3) 0         +8.4      8          0     31,448
 r15   nfp_tile   sign-off, PASS    0 (+35.0) 0         +7.5      1          0     28,013
 r15   nfp_top    sign-off, OPEN    0 (+45.0) 0         +10.4     3          0     32,133
+r16   nfp_tile   sign-off, PASS    0 (+35.0) 0         +7.5      1          0     28,013
+r16   nfp_top    ECO, sign-off     0 (+45.0) 0         +10.4     3          0     32,133
 r17   nfp_top    routed, trials    0 (+27.2) 0         +3.7      0          0     30,919
 ===== ========== ================= ========= ========= ========= ========== ===== ==================
 
 A positive figure in brackets is the worst slack where no path fails.
 
-Rows r07, r10, r11, r13 and r15 are sign-off's own figures on extracted parasitics, one corner a session. Rows r09
+Rows r07, r10, r11, r13, r15 and r16 are sign-off's own figures on extracted parasitics, one corner a session. Rows r09
 are the flow's final reports of the last trial, which the clean build of r10 repeated exactly (the
 same figures at 4 and at 8 threads). Row r12 is the routed repair's figure of trial r12d, which the
-clean build of r13 repeated cell for cell. Row r17 gives sign-off's partial runs on the trial
+clean build of r13 repeated cell for cell. Row r16 of the top is revision 2, the ECO on the base
+of r15, whose overflow it keeps. Row r17 gives sign-off's partial runs on the trial
 build, which release 1.2 does not carry.
 
 RTL freeze
