@@ -1,0 +1,145 @@
+# Tool invocations of the speed grades (specification, Speed grades). A grade's level LEVEL_GRADE
+# (nfp_tile_1100, nfp_top_1100) builds its design (nfp_tile, nfp_top) into build/LEVEL_GRADE from
+# grade-only files: flow/LEVEL_GRADE/config.mk, which takes the 1.0 GHz level's config and changes
+# what the grade changes, and constraints/LEVEL_GRADE. The 1.0 GHz rules in tools/flow.mk stay as
+# release 1.2 has them, so none of the inputs that its stamps hash changes; these rules follow them
+# stage by stage, with the grade's folders, configuration, constraints and tile.
+#
+# $(1): grade level, $(2): design, $(3): grade
+
+grade_of = $(lastword $(subst _, ,$(1)))
+grade_base = $(patsubst %_$(call grade_of,$(1)),%,$(1))
+# folders and files of a grade level
+grade_dir = $(BUILD)/$(1)
+grade_tile = nfp_tile_$(call grade_of,$(1))
+grade_views = $(BUILD)/$(call grade_tile,$(1))/views
+grade_view_files = $(addprefix $(call grade_views,$(1))/,nfp_tile.lef nfp_tile_ss.lib nfp_tile_tt.lib nfp_tile_ff.lib)
+
+# one stock-flow call for a grade level and a stage folder, with the stage's don't-use list
+grade_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
+  FLOW_HOME=$(FLOW_HOME) \
+  OPENROAD_EXE=$(LAYPNR) \
+  NUM_CORES=$(THREADS) \
+  WORK_HOME=$(abspath $(BUILD)/$(1)) \
+  RESULTS_DIR=$(abspath $(BUILD)/$(1)/$(2)) \
+  LOG_DIR=$(abspath $(BUILD)/$(1)/$(2)/logs) \
+  REPORTS_DIR=$(abspath $(BUILD)/$(1)/$(2)/reports) \
+  OBJECTS_DIR=$(abspath $(BUILD)/$(1)/objects) \
+  SDC_FILE=$(abspath $(BUILD)/$(1)/$(2)/1_2_yosys.sdc) \
+  FLOW_SDC=$(abspath constraints/$(1)/flow.sdc) \
+  TOOL_HOOKS=$(abspath tools) \
+  TILE_VIEWS=$(abspath $(call grade_views,$(1))) \
+  TILE_GDS=$(abspath $(BUILD)/$(call grade_tile,$(1))/final/nfp_tile.gds) \
+  BASE_DEF=$(abspath $(BUILD)/$(3)/final/$(3).def) \
+  CTS_LIMITS='$(CTS_LIMITS)' \
+  SYNTH_NETLIST_FILES=$(abspath $(BUILD)/$(1)/synth/$(3).v) \
+  DONT_USE_CELLS='$(or $(GRADE_DONT_USE_$(1)_$(2)),$(GRADE_DONT_USE_$(1)))'
+
+# $(1): grade level, $(3): design
+define grade_rules
+# synthesis of the current RTL (revision 2) at the grade's clock
+$(BUILD)/$(1)/synth/$(3).v: $(BUILD)/$(1)/stamps/synth.sha
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	DESIGN_NAME=$(3) RESULTS_DIR=$$(abspath $$(@D)) NUM_CORES=$(THREADS) \
+	  DONT_USE_CELLS='$(DONT_USE)' \
+	  LIB_FILES='$(SLOW_LIBS) $(if $(filter nfp_top,$(3)),$(SRAM_LIB) $(abspath $(call grade_views,$(1))/nfp_tile_ss.lib))' \
+	  SYNTH_BLACKBOXES='$(if $(filter nfp_top,$(3)),nfp_tile)' \
+	  VERILOG_FILES='$(abspath $(RTL))' \
+	  SDC_DIR=/opt/signoff SDC_FILE=$(abspath constraints/$(1)/flow.sdc) \
+	  $(GATESYN) --run-record $$(abspath $$(@D))/run.json $(GRADE_SYNTH_SCRIPT_$(1)) > $$(@D)/synth.log 2>&1 \
+	  || { tail -20 $$(@D)/synth.log; exit 1; }
+	grep -E "FLOW-04[0-2]|PROOF-001" $$(@D)/synth.log
+
+$(BUILD)/$(1)/floorplan/2_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan.sha
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/synth/$(3).v $$(@D)/1_2_yosys.v
+	echo "source $(abspath constraints/$(1)/flow.sdc)" > $$(@D)/1_2_yosys.sdc
+	$$(call grade_orfs,$(1),floorplan,$(3)) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro \
+	  do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+$(BUILD)/$(1)/global_place/3_3_place_gp.odb: $(BUILD)/$(1)/stamps/global_place.sha
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/floorplan/2_floorplan.odb $(BUILD)/$(1)/floorplan/2_floorplan.sdc $$(@D)/
+	$(call carry,floorplan,$$(@D),bit_slices.txt)
+	$$(call grade_orfs,$(1),global_place,$(3)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(BUILD)/$(1)/place/3_place.odb: $(BUILD)/$(1)/stamps/place.sha
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/global_place/3_3_place_gp.odb $(BUILD)/$(1)/floorplan/2_floorplan.sdc $$(@D)/
+	$(call carry,global_place,$$(@D),bit_slices.txt scan_chains.txt)
+	$$(call grade_orfs,$(1),place,$(3)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# spare cells by the 1.0 GHz grade's plan
+$(BUILD)/$(1)/spares/3_place.odb: $(BUILD)/$(1)/stamps/spares.sha
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/place/3_place.sdc $$(@D)/
+	$(call carry,place,$$(@D),bit_slices.txt scan_chains.txt)
+	DATABASE_IN=$$(abspath $(BUILD)/$(1)/place/3_place.odb) DATABASE_OUT=$$(abspath $$@) \
+	  SPARE_GROUPS=$(abspath flow/$(3)/spares.tcl) BIT_SLICES=$$(abspath $$(@D))/bit_slices.txt \
+	  $(LAYPNR) -exit -no_init $(abspath flow/common/spares.tcl) > $$(@D)/spares.log 2>&1 \
+	  || { tail -20 $$(@D)/spares.log; exit 1; }
+	grep -E "FLW-093[23]" $$(@D)/spares.log
+
+$(BUILD)/$(1)/cts/4_cts.odb: $(BUILD)/$(1)/stamps/cts.sha
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/spares/3_place.odb $(BUILD)/$(1)/spares/3_place.sdc $$(@D)/
+	$(call carry,spares,$$(@D),bit_slices.txt scan_chains.txt)
+	$$(call grade_orfs,$(1),cts,$(3)) do-4_1_cts do-4_cts
+
+$(BUILD)/$(1)/global_route/5_1_grt.odb: $(BUILD)/$(1)/stamps/global_route.sha
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/cts/4_cts.odb $(BUILD)/$(1)/cts/4_cts.sdc $$(@D)/
+	$(call carry,cts,$$(@D),bit_slices.txt scan_chains.txt)
+	$$(call grade_orfs,$(1),global_route,$(3)) do-5_1_grt
+
+$(BUILD)/$(1)/route/5_route.odb: $(BUILD)/$(1)/stamps/route.sha
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/global_route/5_1_grt.odb $(BUILD)/$(1)/global_route/5_1_grt.sdc $$(@D)/
+	$(call carry,global_route,$$(@D),bit_slices.txt scan_chains.txt)
+	$$(call grade_orfs,$(1),route,$(3)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(BUILD)/$(1)/final/$(3).gds: $(BUILD)/$(1)/stamps/final.sha
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/route/5_route.odb $(BUILD)/$(1)/route/5_route.sdc $$(@D)/
+	$(call carry,route,$$(@D),bit_slices.txt scan_chains.txt)
+	$$(call grade_orfs,$(1),final,$(3)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cd $$(@D) && cp 6_final.def $(3).def && cp 6_final.v $(3).v && cp 6_final.spef $(3).spef
+	$(PYTHON) flow/common/stable_gds.py $$(@D)/6_final.gds $$@
+
+$(BUILD)/$(1)/place/$(3).def: $(BUILD)/$(1)/place/3_place.odb flow/common/write_def.tcl
+	DATABASE=$$(abspath $$<) DEF=$$(abspath $$@) $(LAYPNR) -exit -no_init $(abspath flow/common/write_def.tcl) \
+	  > $$(@D)/write_def.log 2>&1 || { tail $$(@D)/write_def.log; exit 1; }
+
+runs/$(1)_placed.png: $(BUILD)/$(1)/place/$(3).def flow/common/picture.tcl
+	cd $(BUILD)/$(1)/place && QT_QPA_PLATFORM=offscreen LEVEL=$(3) PICTURE=$$(abspath $$@) \
+	  LEF_FILES='$(PICTURE_LEFS) $(if $(filter nfp_top,$(3)),$(abspath $(call grade_views,$(1))/nfp_tile.lef))' \
+	  $(OPENROAD) -exit -no_init $(abspath flow/common/picture.tcl) > picture.log 2>&1 \
+	  || { tail picture.log; exit 1; }
+
+runs/$(1)_routed.png: $(BUILD)/$(1)/final/$(3).gds flow/common/picture.tcl
+	cd $(BUILD)/$(1)/final && QT_QPA_PLATFORM=offscreen LEVEL=$(3) ROUTED=1 PICTURE=$$(abspath $$@) \
+	  LEF_FILES='$(PICTURE_LEFS) $(if $(filter nfp_top,$(3)),$(abspath $(call grade_views,$(1))/nfp_tile.lef))' \
+	  $(OPENROAD) -exit -no_init $(abspath flow/common/picture.tcl) > picture.log 2>&1 \
+	  || { tail picture.log; exit 1; }
+endef
+
+$(foreach level,$(GRADE_LEVELS),$(eval $(call grade_rules,$(level),,$(call grade_base,$(level)))))
+
+# The grade tile's views, each in a session of its own, from its constraints without the inputs'
+# driving cell
+define grade_view_rules
+grade_view_session_$(1) = DATABASE=$(abspath $(BUILD)/$(1)/final/6_final.odb) SPEF=$(abspath $(BUILD)/$(1)/final/6_final.spef) \
+  VIEW_SDC=$(abspath $(BUILD)/$(1)/views/views.sdc) VIEW=$$(1) VIEW_FILE=$(abspath $(BUILD)/$(1)/views)/$$(2) LIB_FILES='$$(3)' \
+  $(LAYPNR) -exit -no_init $(abspath flow/common/views.tcl) > $(BUILD)/$(1)/views/$$(basename $$(2)).log 2>&1 \
+  || { tail $(BUILD)/$(1)/views/$$(basename $$(2)).log; exit 1; }
+
+$(call grade_view_files,$(1)) &: $(BUILD)/$(1)/stamps/views.sha
+	rm -rf $(BUILD)/$(1)/views && mkdir -p $(BUILD)/$(1)/views
+	grep -v '^ *set_driving_cell' constraints/$(1)/flow.sdc > $(BUILD)/$(1)/views/views.sdc
+	$$(call grade_view_session_$(1),abstract,nfp_tile.lef,$(SLOW_LIBS))
+	$$(call grade_view_session_$(1),timing,nfp_tile_ss.lib,$(SLOW_LIBS))
+	$$(call grade_view_session_$(1),timing,nfp_tile_tt.lib,$(TYPICAL_LIBS))
+	$$(call grade_view_session_$(1),timing,nfp_tile_ff.lib,$(FAST_LIBS))
+endef
+$(foreach level,$(filter nfp_tile_%,$(GRADE_LEVELS)),$(eval $(call grade_view_rules,$(level))))
