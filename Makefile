@@ -159,6 +159,72 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGE_SDC),\
 
 include tools/flow.mk
 
+# Speed grades (specification, Speed grades). The 1.0 GHz grade is the levels above, as release 1.2
+# builds them. Each other grade builds its levels, LEVEL_GRADE, into build/LEVEL_GRADE from files of
+# its own, flow/LEVEL_GRADE and constraints/LEVEL_GRADE, and from the current RTL (revision 2) with
+# no ECO. Nothing here changes an input of the 1.0 GHz stages.
+GRADES := 1100
+GRADE_LEVELS := $(foreach grade,$(GRADES),nfp_tile_$(grade) nfp_top_$(grade))
+grade_hooks = flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) constraints/$(1)/flow.sdc tools/grade.mk
+
+# synthesis script and don't-use lists of each grade level, and of a stage where it differs
+GRADE_SYNTH_SCRIPT_nfp_tile_1100 := tools/synth.tcl
+GRADE_SYNTH_SCRIPT_nfp_top_1100 := tools/synth.tcl
+GRADE_DONT_USE_nfp_tile_1100 := $(FLOW_DONT_USE_nfp_tile)
+GRADE_DONT_USE_nfp_top_1100 := $(FLOW_DONT_USE_nfp_top)
+grade_dont_use = $(or $(GRADE_DONT_USE_$(1)_$(2)),$(GRADE_DONT_USE_$(1)))
+
+# stamps of a grade level $(1) of design $(2), stage by stage as the 1.0 GHz level's
+define grade_stamps
+$(call stamp,$(1),synth,$(RTL) $(wildcard constraints/$(1)/*.sdc) $(GRADE_SYNTH_SCRIPT_$(1)) tools/grade.mk \
+  $(if $(filter nfp_top,$(2)),$(BUILD)/nfp_tile_$(call grade_of,$(1))/views/nfp_tile_ss.lib $(SRAM_LIB)),$(DONT_USE) $(SLOW_LIBS))
+$(call stamp,$(1),floorplan,$(BUILD)/$(1)/synth/$(2).v $(call FLOORPLAN_HOOKS,$(2)) $(call grade_hooks,$(1)) \
+  $(BUILD)/$(2)/final/$(2).def flow/common/pins_from_def.tcl \
+  $(if $(filter nfp_top,$(2)),$(call grade_view_files,$(1)) tools/top_parts.tcl),$(call grade_dont_use,$(1),floorplan))
+$(call stamp,$(1),global_place,$(BUILD)/$(1)/floorplan/2_floorplan.odb $(BUILD)/$(1)/floorplan/2_floorplan.sdc \
+  $(call GLOBAL_PLACE_HOOKS,$(2)) $(call grade_hooks,$(1)),$(call grade_dont_use,$(1),global_place))
+$(call stamp,$(1),place,$(BUILD)/$(1)/global_place/3_3_place_gp.odb $(BUILD)/$(1)/floorplan/2_floorplan.sdc \
+  $(call PLACE_HOOKS,$(2)) $(call grade_hooks,$(1)),$(call grade_dont_use,$(1),place))
+$(call stamp,$(1),spares,$(BUILD)/$(1)/place/3_place.odb $(BUILD)/$(1)/place/3_place.sdc $(call SPARES_HOOKS,$(2)) \
+  tools/grade.mk,)
+$(call stamp,$(1),cts,$(BUILD)/$(1)/spares/3_place.odb $(BUILD)/$(1)/spares/3_place.sdc $(call CTS_HOOKS,$(2)) \
+  $(call grade_hooks,$(1)) $(if $(filter nfp_top,$(2)),$(call grade_view_files,$(1))),$(call grade_dont_use,$(1),cts))
+$(call stamp,$(1),global_route,$(BUILD)/$(1)/cts/4_cts.odb $(BUILD)/$(1)/cts/4_cts.sdc $(call GLOBAL_ROUTE_HOOKS,$(2)) \
+  $(call grade_hooks,$(1)) $(if $(filter nfp_top,$(2)),$(call grade_view_files,$(1))),$(call grade_dont_use,$(1),global_route))
+$(call stamp,$(1),route,$(BUILD)/$(1)/global_route/5_1_grt.odb $(BUILD)/$(1)/global_route/5_1_grt.sdc \
+  $(call ROUTE_HOOKS,$(2)) $(call grade_hooks,$(1)) $(if $(filter nfp_top,$(2)),$(call grade_view_files,$(1))),\
+  $(call grade_dont_use,$(1),route))
+$(call stamp,$(1),final,$(BUILD)/$(1)/route/5_route.odb $(BUILD)/$(1)/route/5_route.sdc $(call FINAL_HOOKS,$(2)) \
+  $(call grade_hooks,$(1)) $(if $(filter nfp_top,$(2)),$(call grade_view_files,$(1)) \
+  $(BUILD)/nfp_tile_$(call grade_of,$(1))/final/nfp_tile.gds),$(call grade_dont_use,$(1),final))
+$(call stamp,$(1),views,$(BUILD)/$(1)/final/$(2).gds constraints/$(1)/flow.sdc flow/common/views.tcl tools/grade.mk,\
+  $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS))
+endef
+
+include tools/grade.mk
+$(foreach level,$(GRADE_LEVELS),$(eval $(call grade_stamps,$(level),$(call grade_base,$(level)))))
+$(foreach level,$(GRADE_LEVELS),$(foreach stage,$(STAGE_SDC),\
+  $(eval $(BUILD)/$(level)/$(stage).sdc: $(BUILD)/$(level)/$(stage).odb ;)))
+$(foreach level,$(GRADE_LEVELS),$(eval $(BUILD)/$(level)/final/6_final.odb \
+  $(BUILD)/$(level)/final/6_final.spef: $(BUILD)/$(level)/final/$(call grade_base,$(level)).gds ;))
+
+# stage targets of each grade level, as of the 1.0 GHz levels
+$(foreach level,$(GRADE_LEVELS),$(foreach stage,synth floorplan global_place place spares cts global_route route final,\
+  $(eval .PHONY: $(stage)-$(level))))
+$(foreach level,$(GRADE_LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth/$(call grade_base,$(level)).v))
+$(foreach level,$(GRADE_LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/floorplan/2_floorplan.odb))
+$(foreach level,$(GRADE_LEVELS),$(eval global_place-$(level): $(BUILD)/$(level)/global_place/3_3_place_gp.odb))
+$(foreach level,$(GRADE_LEVELS),$(eval place-$(level): $(BUILD)/$(level)/place/3_place.odb))
+$(foreach level,$(GRADE_LEVELS),$(eval def-$(level): $(BUILD)/$(level)/place/$(call grade_base,$(level)).def))
+$(foreach level,$(GRADE_LEVELS),$(eval picture-$(level): runs/$(level)_placed.png))
+$(foreach level,$(GRADE_LEVELS),$(eval spares-$(level): $(BUILD)/$(level)/spares/3_place.odb))
+$(foreach level,$(GRADE_LEVELS),$(eval cts-$(level): $(BUILD)/$(level)/cts/4_cts.odb))
+$(foreach level,$(GRADE_LEVELS),$(eval global_route-$(level): $(BUILD)/$(level)/global_route/5_1_grt.odb))
+$(foreach level,$(GRADE_LEVELS),$(eval route-$(level): $(BUILD)/$(level)/route/5_route.odb))
+$(foreach level,$(GRADE_LEVELS),$(eval final-$(level): $(BUILD)/$(level)/final/$(call grade_base,$(level)).gds))
+$(foreach level,$(GRADE_LEVELS),$(eval routed_picture-$(level): runs/$(level)_routed.png))
+$(foreach level,$(filter nfp_tile_%,$(GRADE_LEVELS)),$(eval views-$(level): $(call grade_view_files,$(level))))
+
 # stage targets of each level
 .PHONY: $(foreach stage,synth floorplan global_place place spares def picture cts global_route route final \
   routed routed_picture,$(addprefix $(stage)-,$(LEVELS)))

@@ -1,0 +1,18 @@
+# Neighbor force macro, 1.1 GHz speed grade: the 1.0 GHz level's configuration, then what the grade
+# changes (specification, Speed grades). The outline and the macro places follow from the tile's
+# outline, which the grade keeps, by the same scripts.
+GRADE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(GRADE_DIR)/../nfp_top/config.mk
+
+# every pin where the 1.0 GHz grade's top has it (BASE_DEF): the pin script would place them by
+# this netlist
+export FOOTPRINT_TCL = $(COMMON_DIR)/pins_from_def.tcl
+
+# the top grid with two cut rows in its own stacks from M5 to M8
+export PDN_TCL = $(GRADE_DIR)/pdn.tcl
+
+# The tree builder's default rule, double spacing on the tree's root nets, is left off: on the
+# gated branches' roots and the trunk it took the M6 tracks where the stacks land, and the 1.0 GHz
+# top's global route overflowed there (run r17). Sign-off analyses no crosstalk.
+export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
+  -root_buf BUFx12f_ASAP7_75t_L $(CTS_LIMITS) -apply_ndr none
