@@ -143,3 +143,38 @@ $(call grade_view_files,$(1)) &: $(BUILD)/$(1)/stamps/views.sha
 	$$(call grade_view_session_$(1),timing,nfp_tile_ff.lib,$(FAST_LIBS))
 endef
 $(foreach level,$(filter nfp_tile_%,$(GRADE_LEVELS)),$(eval $(call grade_view_rules,$(level))))
+
+# Hand-off views of a grade's top, as the 1.0 GHz grade's (tools/flow.mk), into a folder of its own
+define grade_handoff_rules
+GRADE_HANDOFF_$(1) := $(BUILD)/handoff_$(1)
+grade_handoff_session_$(1) = DATABASE=$(abspath $(BUILD)/nfp_top_$(1)/final/6_final.odb) \
+  SPEF=$(abspath $(BUILD)/nfp_top_$(1)/final/6_final.spef) VIEW_SDC=$(abspath $(BUILD)/handoff_$(1)/views.sdc) \
+  VIEW=$$(1) VIEW_FILE=$(abspath $(BUILD)/handoff_$(1))/$$(2) LIB_FILES='$$(3)' \
+  $(LAYPNR) -exit -no_init $(abspath flow/common/views.tcl) > $(BUILD)/handoff_$(1)/$$(basename $$(2)).log 2>&1 \
+  || { tail $(BUILD)/handoff_$(1)/$$(basename $$(2)).log; exit 1; }
+
+.PHONY: handoff-$(1)
+handoff-$(1): final-nfp_top_$(1) views-nfp_tile_$(1)
+	rm -rf $(BUILD)/handoff_$(1) && mkdir -p $(BUILD)/handoff_$(1)
+	grep -v '^ *set_driving_cell' constraints/nfp_top_$(1)/func.sdc > $(BUILD)/handoff_$(1)/views.sdc
+	$$(call grade_handoff_session_$(1),abstract,nfp_top.lef,$(SLOW_LIBS) $(SRAM_LIB) $(BUILD)/nfp_tile_$(1)/views/nfp_tile_ss.lib)
+	$$(call grade_handoff_session_$(1),timing,nfp_top_ss.lib,$(SLOW_LIBS) $(SRAM_LIB) $(BUILD)/nfp_tile_$(1)/views/nfp_tile_ss.lib)
+	$$(call grade_handoff_session_$(1),timing,nfp_top_tt.lib,$(TYPICAL_LIBS) $(SRAM_LIB) $(BUILD)/nfp_tile_$(1)/views/nfp_tile_tt.lib)
+	$$(call grade_handoff_session_$(1),timing,nfp_top_ff.lib,$(FAST_LIBS) $(SRAM_LIB) $(BUILD)/nfp_tile_$(1)/views/nfp_tile_ff.lib)
+	cp $(BUILD)/nfp_top_$(1)/final/nfp_top.gds $(BUILD)/nfp_top_$(1)/final/nfp_top.v $(BUILD)/handoff_$(1)/
+	cp $(BUILD)/nfp_tile_$(1)/final/nfp_tile.gds $(BUILD)/nfp_tile_$(1)/final/nfp_tile.v $(BUILD)/handoff_$(1)/
+	cp $(call grade_view_files,nfp_tile_$(1)) $(BUILD)/handoff_$(1)/
+	for level in nfp_tile nfp_top; do \
+	  for corner in SS TT FF; do \
+	    cp $$(SIGNOFF_DIR)/$$$${level}_$(1)/parasitics/$$$$corner.spef \
+	      $(BUILD)/handoff_$(1)/$$$${level}_$$$$(echo $$$$corner | tr A-Z a-z).spef || exit 1; \
+	  done; \
+	  for mode in func shift; do cp constraints/$$$${level}_$(1)/$$$$mode.sdc $(BUILD)/handoff_$(1)/$$$${level}_$$$$mode.sdc; done; \
+	done
+	cp flow/nfp_tile/bit_slices.tcl $(BUILD)/handoff_$(1)/
+	for level in nfp_tile nfp_top; do \
+	  $(PYTHON) eco/spare_list.py $(BUILD)/$$$${level}_$(1)/final/$$$$level.def $(BUILD)/handoff_$(1)/$$$${level}_spares.txt || exit 1; \
+	done
+	ls -l $(BUILD)/handoff_$(1)
+endef
+$(foreach grade,$(GRADES),$(eval $(call grade_handoff_rules,$(grade))))
