@@ -172,6 +172,10 @@ GRADE_SYNTH_SCRIPT_nfp_tile_1100 := tools/synth.tcl
 GRADE_SYNTH_SCRIPT_nfp_top_1100 := tools/synth.tcl
 GRADE_DONT_USE_nfp_tile_1100 := $(FLOW_DONT_USE_nfp_tile)
 GRADE_DONT_USE_nfp_top_1100 := $(FLOW_DONT_USE_nfp_top)
+# From the tree on, the top's repair may take SLVT logic cells (registers and clock gates stay LVT):
+# after global routing the misses are a few enable and stream-port paths (specification, Speed grades).
+$(foreach stage,cts global_route route final,\
+  $(eval GRADE_DONT_USE_nfp_top_1100_$(stage) := $(filter-out *_ASAP7_75t_SL,$(FLOW_DONT_USE_nfp_top))))
 grade_dont_use = $(or $(GRADE_DONT_USE_$(1)_$(2)),$(GRADE_DONT_USE_$(1)))
 
 # stamps of a grade level $(1) of design $(2), stage by stage as the 1.0 GHz level's
@@ -207,6 +211,10 @@ $(foreach level,$(GRADE_LEVELS),$(foreach stage,$(STAGE_SDC),\
   $(eval $(BUILD)/$(level)/$(stage).sdc: $(BUILD)/$(level)/$(stage).odb ;)))
 $(foreach level,$(GRADE_LEVELS),$(eval $(BUILD)/$(level)/final/6_final.odb \
   $(BUILD)/$(level)/final/6_final.spef: $(BUILD)/$(level)/final/$(call grade_base,$(level)).gds ;))
+
+# make handoff writes each grade's views into a folder of its own: build/handoff for 1.0 GHz,
+# build/handoff_GRADE for the others
+handoff: $(addprefix handoff-,$(GRADES))
 
 # stage targets of each grade level, as of the 1.0 GHz levels
 $(foreach level,$(GRADE_LEVELS),$(foreach stage,synth floorplan global_place place spares cts global_route route final,\
@@ -274,6 +282,7 @@ check-place: $(BUILD)/nfp_tile/place/3_place.odb $(BUILD)/nfp_top/place/3_place.
 # fails, and the target then fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_ARGS ?=
+SIGNOFF_THREADS ?= $(THREADS)
 
 .PHONY: layout signoff signoff-nfp_tile signoff-nfp_top signoff-checks
 layout: routed-nfp_tile views-nfp_tile routed-nfp_top routed_picture-nfp_tile routed_picture-nfp_top \
@@ -281,17 +290,52 @@ layout: routed-nfp_tile views-nfp_tile routed-nfp_top routed_picture-nfp_tile ro
 
 signoff-nfp_tile: final-nfp_tile views-nfp_tile
 	@mkdir -p $(SIGNOFF_DIR)
-	signoff run signoff/nfp_tile.toml -j $(THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_DIR)/nfp_tile.log 2>&1; \
+	signoff run signoff/nfp_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_DIR)/nfp_tile.log 2>&1; \
 	  echo $$? > $(SIGNOFF_DIR)/nfp_tile.status; tail -3 $(SIGNOFF_DIR)/nfp_tile.log
 
 signoff-nfp_top: layout signoff-nfp_tile
-	signoff run signoff/nfp_top.toml -j $(THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_DIR)/nfp_top.log 2>&1; \
+	signoff run signoff/nfp_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_DIR)/nfp_top.log 2>&1; \
 	  echo $$? > $(SIGNOFF_DIR)/nfp_top.status; tail -3 $(SIGNOFF_DIR)/nfp_top.log
 
 signoff-checks: layout
 	@mkdir -p $(SIGNOFF_DIR)
 	$(MAKE) --no-print-directory -k checks check-floorplan > $(SIGNOFF_DIR)/checks.log 2>&1; \
 	  echo $$? > $(SIGNOFF_DIR)/checks.status; grep -E '^(PASS|FAIL)' $(SIGNOFF_DIR)/checks.log; true
+
+# The speed grades' levels and checks, as the 1.0 GHz grade's
+.PHONY: $(addprefix layout-,$(GRADES)) $(addprefix signoff-,$(GRADE_LEVELS)) $(addprefix signoff-checks-,$(GRADES))
+define grade_signoff
+layout-$(1): final-nfp_tile_$(1) views-nfp_tile_$(1) final-nfp_top_$(1) routed_picture-nfp_tile_$(1) \
+  routed_picture-nfp_top_$(1)
+
+signoff-nfp_tile_$(1): final-nfp_tile_$(1) views-nfp_tile_$(1) final-nfp_tile
+	@mkdir -p $(SIGNOFF_DIR)
+	signoff run signoff/nfp_tile_$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_DIR)/nfp_tile_$(1).log 2>&1; \
+	  echo $$$$? > $(SIGNOFF_DIR)/nfp_tile_$(1).status; tail -3 $(SIGNOFF_DIR)/nfp_tile_$(1).log
+
+signoff-nfp_top_$(1): layout-$(1) signoff-nfp_tile_$(1) final-nfp_top
+	signoff run signoff/nfp_top_$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_DIR)/nfp_top_$(1).log 2>&1; \
+	  echo $$$$? > $(SIGNOFF_DIR)/nfp_top_$(1).status; tail -3 $(SIGNOFF_DIR)/nfp_top_$(1).log
+
+signoff-checks-$(1): layout-$(1) layout
+	@mkdir -p $(SIGNOFF_DIR)
+	$(MAKE) --no-print-directory -k checks-$(1) check-floorplan-$(1) check-places-$(1) > $(SIGNOFF_DIR)/checks_$(1).log 2>&1; \
+	  echo $$$$? > $(SIGNOFF_DIR)/checks_$(1).status; grep -E '^(PASS|FAIL)' $(SIGNOFF_DIR)/checks_$(1).log; true
+endef
+$(foreach grade,$(GRADES),$(eval $(call grade_signoff,$(grade))))
+
+# The 1.0 GHz grade stands on release 1.2's masks, so its views must equal those of a clean build of
+# release 1.2, whose sums runs/grade_1000_reference.sha256 holds (made by reference-sums).
+REFERENCE_FILES := $(BUILD)/nfp_tile/final/nfp_tile.gds $(TILE_VIEW_FILES) $(BUILD)/nfp_top/final/nfp_top.gds \
+  $(BUILD)/nfp_top/eco/final/nfp_top.gds
+.PHONY: reference-sums check-reference
+reference-sums: $(REFERENCE_FILES)
+	@sha256sum $(REFERENCE_FILES)
+
+check-reference: $(REFERENCE_FILES)
+	@mkdir -p $(SIGNOFF_DIR)
+	sha256sum -c runs/grade_1000_reference.sha256 > $(SIGNOFF_DIR)/reference.log 2>&1; \
+	  echo $$? > $(SIGNOFF_DIR)/reference.status; cat $(SIGNOFF_DIR)/reference.log
 
 # IR maps of each level and supply from its latest sign-off run's static drop, red at the level's share
 ir_share_nfp_tile := 0.5
@@ -304,9 +348,10 @@ runs/%_ir_vss.png: $(SIGNOFF_DIR)/%/ir/VSS.voltage.csv flow/common/ir_map.py
 	$(PYTHON) flow/common/ir_map.py $< 0 0.7 $(ir_share_$*) $@
 
 # A level counts only with the command's SIGNOFF PASS; OPEN and PARTIAL fail here as FAIL does.
-signoff: signoff-nfp_tile signoff-nfp_top signoff-checks
+signoff: signoff-nfp_tile signoff-nfp_top signoff-checks check-reference $(addprefix signoff-,$(GRADE_LEVELS)) \
+  $(addprefix signoff-checks-,$(GRADES))
 	@status=0; \
-	for part in nfp_tile nfp_top; do \
+	for part in nfp_tile nfp_top $(GRADE_LEVELS); do \
 	  verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_DIR)/$$part.log 2>/dev/null | tail -1); \
 	  result=$$(cat $(SIGNOFF_DIR)/$$part.status 2>/dev/null || echo missing); \
 	  case "$$result $$verdict" in \
@@ -314,8 +359,10 @@ signoff: signoff-nfp_tile signoff-nfp_top signoff-checks
 	    *) echo "FAIL $$part (exit $$result): $${verdict:-no verdict in $(SIGNOFF_DIR)/$$part.log}"; status=1;; \
 	  esac; \
 	done; \
-	result=$$(cat $(SIGNOFF_DIR)/checks.status 2>/dev/null || echo missing); \
-	if [ "$$result" = 0 ]; then echo "PASS checks"; else echo "FAIL checks ($$result)"; status=1; fi; \
+	for part in checks $(addprefix checks_,$(GRADES)) reference; do \
+	  result=$$(cat $(SIGNOFF_DIR)/$$part.status 2>/dev/null || echo missing); \
+	  if [ "$$result" = 0 ]; then echo "PASS $$part"; else echo "FAIL $$part ($$result)"; status=1; fi; \
+	done; \
 	exit $$status
 
 # Floorplan, scan and bit-slice targets of each routed level

@@ -16,3 +16,6 @@ export PDN_TCL = $(GRADE_DIR)/pdn.tcl
 # top's global route overflowed there (run r17). Sign-off analyses no crosstalk.
 export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
   -root_buf BUFx12f_ASAP7_75t_L $(CTS_LIMITS) -apply_ndr none
+
+# after the tree, the drain's output gates a buffer later, then the 1.0 GHz grade's steps
+export POST_CTS_TCL = $(GRADE_DIR)/post_cts.tcl
