@@ -193,3 +193,61 @@ check-bench4:
 	     && ! grep -q "BENCH FAIL\|BENCH ERROR" $(CHECKS)/bench4/$$name.log; then \
 	    echo "PASS $$args"; else echo "FAIL $$args"; failed=1; fi; \
 	done; test $$failed -eq 0
+
+# Placed setup timing by path class at the slow corner, each level of both grades on its placed
+# database with the flow's constraints of that stage (ideal clocks): a table of figures, no limit
+CLASSES_DIR := $(CHECKS)/classes
+CLASS_LEVELS := $(LEVELS) $(GRADE_LEVELS)
+level_tile_views = $(if $(filter nfp_top,$(1)),$(TILE_VIEWS),$(call grade_views,$(1)))
+class_libs = $(SLOW_LIBS) $(if $(filter nfp_top%,$(1)),$(SRAM_LIB) $(call level_tile_views,$(1))/nfp_tile_ss.lib)
+
+define timing_classes_rule
+.PHONY: timing-classes-$(1)
+timing-classes-$(1):
+	@mkdir -p $(CLASSES_DIR)
+	@rm -f $(CLASSES_DIR)/$(1).txt $(CLASSES_DIR)/$(1).log
+	@test -f $(BUILD)/$(1)/place/3_place.odb -a -f $(BUILD)/$(1)/place/3_place.sdc \
+	  || { echo "FAIL timing classes $(1): no placed database and constraints in $(BUILD)/$(1)/place"; exit 1; }
+	LEVEL=$(1) CORNER=slow LIB_FILES='$(call class_libs,$(1))' \
+	  DATABASE=$(BUILD)/$(1)/place/3_place.odb SDC=$(BUILD)/$(1)/place/3_place.sdc \
+	  PLATFORM_DIR=$(PLATFORM_DIR) TABLE=$(CLASSES_DIR)/$(1).txt THREADS=$(CHECK_THREADS) \
+	  timeout 900 $(LAYPNR) -exit -no_init checks/timing_classes.tcl > $(CLASSES_DIR)/$(1).log 2>&1; \
+	status=$$$$?; grep -vE '^(read |\[|generated-by)' $(CLASSES_DIR)/$(1).log; exit $$$$status
+endef
+$(foreach level,$(CLASS_LEVELS),$(eval $(call timing_classes_rule,$(level))))
+
+.PHONY: timing-classes
+timing-classes: $(addprefix timing-classes-,$(CLASS_LEVELS))
+
+# Clock arrival behind the drain's clock gate against the mean register arrival, on the routed
+# top of each grade with its SPEF, at SS and FF, each with and without the constraints' derates
+DRAIN_DIR := $(CHECKS)/drain
+DRAIN_GATE := u_drain.u_drain_gate.u_icg
+routed_dir = $(or $(FINAL_DIR_$(1)),$(BUILD)/$(1)/final)
+drain_libs = $(call flat_libs,$(1)) $(call level_tile_views,$(2))/nfp_tile_$(if $(filter slow,$(1)),ss,ff).lib
+
+define drain_branch_rule
+.PHONY: drain-branch-$(1)
+drain-branch-$(1):
+	@rm -rf $(DRAIN_DIR)/$(1) && mkdir -p $(DRAIN_DIR)/$(1)
+	@test -f $(call routed_dir,$(1))/6_final.odb -a -f $(call routed_dir,$(1))/nfp_top.spef \
+	  || { echo "FAIL drain branch $(1): no routed database and SPEF in $(call routed_dir,$(1))"; exit 1; }
+	$(foreach corner,slow fast,$(foreach derates,on off,\
+	  { LEVEL=$(1) CORNER=$(corner) DERATES=$(derates) LIB_FILES='$(call drain_libs,$(corner),$(1))' \
+	    DATABASE=$(call routed_dir,$(1))/6_final.odb SPEF=$(call routed_dir,$(1))/nfp_top.spef \
+	    SDC=constraints/$(1)/func.sdc GATE=$(DRAIN_GATE) UNIT=u_drain PORT=m_axis_tready THREADS=1 \
+	    timeout 900 $(LAYPNR) -exit -no_init checks/drain_branch.tcl \
+	    > $(DRAIN_DIR)/$(1)/$(corner)_$(derates).log 2>&1; \
+	    echo $$$$? > $(DRAIN_DIR)/$(1)/$(corner)_$(derates).status; } &)) \
+	wait
+	@status=0; \
+	for run in slow_on slow_off fast_on fast_off; do \
+	  grep -E '^(PASS|FAIL|INFO|FIGURE)' $(DRAIN_DIR)/$(1)/$$$$run.log; \
+	  test "$$$$(cat $(DRAIN_DIR)/$(1)/$$$$run.status)" = 0 || status=1; \
+	done; \
+	exit $$$$status
+endef
+$(foreach level,nfp_top $(filter nfp_top_%,$(GRADE_LEVELS)),$(eval $(call drain_branch_rule,$(level))))
+
+.PHONY: drain-branch
+drain-branch: drain-branch-nfp_top $(addprefix drain-branch-,$(filter nfp_top_%,$(GRADE_LEVELS)))
