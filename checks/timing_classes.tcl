@@ -125,10 +125,18 @@ dict for {start from} $starts {
   }
 }
 
-# every input group must reach an endpoint
+# Every input group must reach an endpoint. A group whose setup paths the constraints take out
+# still has hold paths, and stands in the table without a slack.
 set failures 0
 dict for {group ports} $input_groups {
-  if {![dict exists $rows "in $group"]} {
+  if {[dict exists $rows "in $group"]} continue
+  set hold [find_timing_paths -path_delay min -from $ports -group_path_count 1]
+  if {[llength $hold]} {
+    set path [lindex $hold 0]
+    dict set rows "in $group" [list "no setup" [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]] 0 0]
+    puts "INFO classes $level $corner: no setup path from the inputs $group, which have hold paths"
+  } else {
     puts "FAIL classes $level $corner: no constrained path from the inputs $group"
     incr failures
   }
@@ -151,6 +159,10 @@ puts $table [format "%-32s %9s %6s %6s  %s" class slack ends fail "startpoint ->
 set least ""
 foreach row $order {
   lassign [dict get $rows $row] worst first last count failing
+  if {![string is double $worst]} {
+    puts $table [format "%-32s %9s %6s %6s  %s -> %s (hold path)" $row $worst - - $first $last]
+    continue
+  }
   puts $table [format "%-32s %9.1f %6d %6d  %s -> %s" $row $worst $count $failing $first $last]
   if {$least eq "" || $worst < $least} { set least $worst }
 }
