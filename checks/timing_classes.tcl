@@ -151,19 +151,20 @@ foreach prefix {internal in out "to tile" "from tile" "tile to tile"} {
     }
   }
 }
+set width [tcl::mathfunc::max 5 {*}[lmap row $order { string length $row }]]
 set table [open [need TABLE] w]
 set title "Setup slack by class, $level placed, $corner corner (ps; endpoints and failing endpoints of the class)"
 puts $table $title
 puts $table "database $::env(DATABASE), constraints $::env(SDC), ideal clocks, wires estimated from placement"
-puts $table [format "%-32s %9s %6s %6s  %s" class slack ends fail "startpoint -> endpoint"]
+puts $table [format "%-*s %9s %6s %6s  %s" $width class slack ends fail "startpoint -> endpoint"]
 set least ""
 foreach row $order {
   lassign [dict get $rows $row] worst first last count failing
   if {![string is double $worst]} {
-    puts $table [format "%-32s %9s %6s %6s  %s -> %s (hold path)" $row $worst - - $first $last]
+    puts $table [format "%-*s %9s %6s %6s  %s -> %s (hold path)" $width $row $worst - - $first $last]
     continue
   }
-  puts $table [format "%-32s %9.1f %6d %6d  %s -> %s" $row $worst $count $failing $first $last]
+  puts $table [format "%-*s %9.1f %6d %6d  %s -> %s" $width $row $worst $count $failing $first $last]
   if {$least eq "" || $worst < $least} { set least $worst }
 }
 close $table
