@@ -44,6 +44,12 @@ set_output_delay {*}$core_outside -max 450 [get_ports {m_axis_tdata* m_axis_tval
 set_output_delay {*}$core_outside -min 0 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
 set_input_delay {*}$core_outside -max 500 [get_ports m_axis_tready]
 set_input_delay {*}$core_outside -min 0 [get_ports m_axis_tready]
+# m_axis_tready is taken by the drain's output gates and by registers on the drain's gated clock,
+# which the tree clocks 80 to 90 ps ahead of the mean arrival at SS with the derates. Until the tree
+# is built the clocks are ideal, so synthesis and placement see the input 90 ps later.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  set_input_delay {*}$core_outside -max 590 [get_ports m_axis_tready]
+}
 
 # register port
 # The register reset is registered at the port like the requests, so it takes their budget.

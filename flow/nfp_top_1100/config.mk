@@ -19,3 +19,6 @@ export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_
 
 # after the tree, the drain's output gates a buffer later, then the 1.0 GHz grade's steps
 export POST_CTS_TCL = $(GRADE_DIR)/post_cts.tcl
+
+# placement: the drain's output stage fenced into the east end zone
+export PRE_GLOBAL_PLACE_TCL = $(GRADE_DIR)/place_settings.tcl
