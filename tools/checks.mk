@@ -251,3 +251,146 @@ $(foreach level,nfp_top $(filter nfp_top_%,$(GRADE_LEVELS)),$(eval $(call drain_
 
 .PHONY: drain-branch
 drain-branch: drain-branch-nfp_top $(addprefix drain-branch-,$(filter nfp_top_%,$(GRADE_LEVELS)))
+
+# Own checks of each speed grade (Makefile, Speed grades) on the grade's routed levels, LEVEL_GRADE,
+# with outputs in build/checks_GRADE. They follow the rules above, which stay as release 1.2 has
+# them. The four-state check reads only the RTL, which every grade shares, so check-xprop serves
+# them all. The workload is given each grade's clock period.
+CHECK_PERIOD_NS_1100 := 0.909
+
+# $(1): grade, $(2): design
+grade_checks_dir = $(BUILD)/checks_$(1)
+grade_final = $(BUILD)/$(2)_$(1)/final
+GRADE_VIEWS = $(BUILD)/checks_$(1)/views/$(2)/$(2).v
+grade_cell_models = $(call grade_checks_dir,$(1))/models/cells.v tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv
+grade_tile_lib = $(call grade_views,nfp_tile_$(1))/nfp_tile_$(if $(filter slow,$(2)),ss,$(if $(filter fast,$(2)),ff,tt)).lib
+
+# a grade's routed netlist and parasitics of one design, as the views above
+define grade_check_views
+$(call grade_checks_dir,$(1))/views/$(2)/source.sha: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(call grade_final,$(1),$(2))/$(2).v $(call grade_final,$(1),$(2))/$(2).spef > $$@.new \
+	  || { echo "FAIL no routed views of $(2)_$(1) to check"; exit 1; }
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(call GRADE_VIEWS,$(1),$(2)): $(call grade_checks_dir,$(1))/views/$(2)/source.sha
+	rm -f $$(@D)/*.v $$(@D)/*.spef $$(@D)/stage $$(@D)/clock_tree $$(@D)/source
+	grep -v -E '^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* +[^ ]+ *\( *\);' $(call grade_final,$(1),$(2))/$(2).v > $$@.new
+	cp $(call grade_final,$(1),$(2))/$(2).spef $$(@D)/$(2).spef
+	echo routed > $$(@D)/stage
+	echo 1 > $$(@D)/clock_tree
+	echo "routed netlist and extracted parasitics of $(call grade_final,$(1),$(2))" > $$(@D)/source
+	mv $$@.new $$@
+endef
+$(foreach grade,$(GRADES),$(foreach design,nfp_tile nfp_top,$(eval $(call grade_check_views,$(grade),$(design)))))
+
+# $(1): grade
+define grade_check_rules
+.PHONY: checks-$(1) check-slvt-$(1) check-scan-$(1) check-power-$(1) check-flat-$(1) check-skew-$(1)
+checks-$(1): check-slvt-$(1) check-scan-$(1) check-power-$(1) check-flat-$(1) check-skew-$(1)
+
+# cell models as above, in the grade's own folder
+$(call grade_checks_dir,$(1))/models/cells.v: $(CHECK_TT_LIBS)
+	mkdir -p $$(@D)
+	TMPDIR=/tmp yosys -q -l $$(@D)/yosys.log \
+	  -p '$(foreach lib,$(CHECK_TT_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $$@.new'
+	mv $$@.new $$@
+
+# SLVT share
+check-slvt-$(1): $(call GRADE_VIEWS,$(1),nfp_tile) $(call GRADE_VIEWS,$(1),nfp_top)
+	python3 checks/slvt.py $(foreach design,nfp_tile nfp_top,$(design)_$(1):synthesized:$(BUILD)/$(design)_$(1)/synth/$(design).v \
+	  $(design)_$(1):routed:$(call grade_final,$(1),$(design))/$(design).v)
+
+# scan shift through every chain, the top with each tile as its netlist
+check-scan-$(1): $(call grade_cell_models,$(1)) $(call GRADE_VIEWS,$(1),nfp_tile) $(call GRADE_VIEWS,$(1),nfp_top)
+	rm -rf $(call grade_checks_dir,$(1))/scan && mkdir -p $(call grade_checks_dir,$(1))/scan
+	python3 checks/scan.py lengths nfp_tile $(call grade_final,$(1),nfp_tile)/scan_chains.txt - \
+	  $(call grade_checks_dir,$(1))/scan/nfp_tile.hex
+	python3 checks/scan.py lengths nfp_top $(call grade_final,$(1),nfp_tile)/scan_chains.txt \
+	  $(call grade_final,$(1),nfp_top)/scan_chains.txt $(call grade_checks_dir,$(1))/scan/nfp_top.hex
+	status=0; \
+	timeout 1200 $(POPPY) sim --threads $(CHECK_THREADS) --timescale 1ns/1ps -nospecify --top scan_shift_tb \
+	  rtl/nfp_pkg.sv $(call grade_cell_models,$(1)) $(call GRADE_VIEWS,$(1),nfp_tile) checks/scan_shift_tb.sv \
+	  +lengths=$(call grade_checks_dir,$(1))/scan/nfp_tile.hex > $(call grade_checks_dir,$(1))/scan/nfp_tile.log 2>&1; \
+	python3 checks/scan.py report nfp_tile $(call grade_final,$(1),nfp_tile)/scan_chains.txt - \
+	  $(call grade_checks_dir,$(1))/scan/nfp_tile.log || status=1; \
+	timeout 1200 $(POPPY) sim --threads $(CHECK_THREADS) --timescale 1ns/1ps -nospecify --top scan_shift_tb \
+	  +define+SCAN_TOP rtl/nfp_pkg.sv $(call grade_cell_models,$(1)) $(call GRADE_VIEWS,$(1),nfp_tile) $(call GRADE_VIEWS,$(1),nfp_top) \
+	  checks/scan_shift_tb.sv +lengths=$(call grade_checks_dir,$(1))/scan/nfp_top.hex \
+	  > $(call grade_checks_dir,$(1))/scan/nfp_top.log 2>&1; \
+	python3 checks/scan.py report nfp_top $(call grade_final,$(1),nfp_tile)/scan_chains.txt \
+	  $(call grade_final,$(1),nfp_top)/scan_chains.txt $(call grade_checks_dir,$(1))/scan/nfp_top.log || status=1; \
+	exit $$$$status
+
+# idle power: the workload at the grade's clock period, as check-power
+grade_power_sim_$(1) = timeout 3600 $(POPPY) sim --threads $$(1) --top power_tb rtl/nfp_pkg.sv $(call grade_cell_models,$(1)) \
+  $(call GRADE_VIEWS,$(1),nfp_tile) $(call GRADE_VIEWS,$(1),nfp_top) tb/nfp_tb_pkg.sv tb/nfp_tb.sv checks/power_tb.sv \
+  +test=workload +period_ns=$(CHECK_PERIOD_NS_$(1))
+
+check-power-$(1): $(call grade_cell_models,$(1)) $(call GRADE_VIEWS,$(1),nfp_tile) $(call GRADE_VIEWS,$(1),nfp_top)
+	@test -n "$(CHECK_PERIOD_NS_$(1))" || { echo "FAIL idle power: no CHECK_PERIOD_NS_$(1) for grade $(1)"; exit 1; }
+	rm -rf $(call grade_checks_dir,$(1))/power && mkdir -p $(call grade_checks_dir,$(1))/power
+	$$(call grade_power_sim_$(1),$(CHECK_THREADS)) > $(call grade_checks_dir,$(1))/power/run.log 2>&1 \
+	  || { tail $(call grade_checks_dir,$(1))/power/run.log; exit 1; }
+	windows=$$$$(python3 checks/power_windows.py $(call grade_checks_dir,$(1))/power/run.log) && eval "$$$$windows" && \
+	{ $$(call grade_power_sim_$(1),2) +vcd=$(call grade_checks_dir,$(1))/power/busy.vcd \
+	    +from_ns=$$$$busy_from +to_ns=$$$$busy_to > $(call grade_checks_dir,$(1))/power/busy.log 2>&1 & \
+	  $$(call grade_power_sim_$(1),2) +vcd=$(call grade_checks_dir,$(1))/power/idle.vcd \
+	    +from_ns=$$$$idle_from +to_ns=$$$$idle_to > $(call grade_checks_dir,$(1))/power/idle.log 2>&1 & \
+	  wait; } && \
+	python3 checks/power_windows.py $(call grade_checks_dir,$(1))/power/run.log \
+	  $(call grade_checks_dir,$(1))/power/busy.log $(call grade_checks_dir,$(1))/power/idle.log && \
+	LIB_FILES='$(CHECK_TT_LIBS) $(SRAM_LIB)' \
+	  TILE_NETLIST=$(call GRADE_VIEWS,$(1),nfp_tile) TILE_SPEF=$(call grade_checks_dir,$(1))/views/nfp_tile/nfp_tile.spef \
+	  TOP_NETLIST=$(call GRADE_VIEWS,$(1),nfp_top) TOP_SPEF=$(call grade_checks_dir,$(1))/views/nfp_top/nfp_top.spef \
+	  SDC=constraints/nfp_top_$(1)/func.sdc CLOCK_TREE=$$$$(cat $(call grade_checks_dir,$(1))/views/nfp_top/clock_tree) \
+	  VIEWS="$$$$(cat $(call grade_checks_dir,$(1))/views/nfp_top/source); $$$$(cat $(call grade_checks_dir,$(1))/views/nfp_tile/source)" \
+	  BUSY_VCD=$(call grade_checks_dir,$(1))/power/busy.vcd IDLE_VCD=$(call grade_checks_dir,$(1))/power/idle.vcd \
+	  SCOPE=power_tb/bench/dut THREADS=$(CHECK_THREADS) $(LAYPNR) -exit -no_init checks/power.tcl \
+	  > $(call grade_checks_dir,$(1))/power/power.log 2>&1; \
+	status=$$$$?; grep -E '^(PASS|FAIL|INFO|FIGURE)' $(call grade_checks_dir,$(1))/power/power.log; \
+	rm -f $(call grade_checks_dir,$(1))/power/*.vcd; exit $$$$status
+
+# flat timing of the top with the tiles as their netlists, each mode and corner in its own session
+check-flat-$(1): $(call GRADE_VIEWS,$(1),nfp_tile) $(call GRADE_VIEWS,$(1),nfp_top)
+	rm -rf $(call grade_checks_dir,$(1))/flat && mkdir -p $(call grade_checks_dir,$(1))/flat
+	$(foreach mode,func shift,$(foreach corner,slow fast,\
+	  { MODE=$(mode) CORNER=$(corner) LIB_FILES='$(call flat_libs,$(corner))' \
+	    TILE_NETLIST=$(call GRADE_VIEWS,$(1),nfp_tile) TILE_SPEF=$(call grade_checks_dir,$(1))/views/nfp_tile/nfp_tile.spef \
+	    TOP_NETLIST=$(call GRADE_VIEWS,$(1),nfp_top) TOP_SPEF=$(call grade_checks_dir,$(1))/views/nfp_top/nfp_top.spef \
+	    SDC=constraints/nfp_top_$(1)/$(mode).sdc CLOCK_TREE=$$$$(cat $(call grade_checks_dir,$(1))/views/nfp_top/clock_tree) \
+	    VIEWS="$$$$(cat $(call grade_checks_dir,$(1))/views/nfp_top/source); $$$$(cat $(call grade_checks_dir,$(1))/views/nfp_tile/source)" \
+	    TILE_SDC=$(call grade_final,$(1),nfp_tile)/6_final.sdc \
+	    REPORT_DIR=$(call grade_checks_dir,$(1))/flat THREADS=1 timeout 1800 $(LAYPNR) -exit -no_init checks/flat_timing.tcl \
+	    > $(call grade_checks_dir,$(1))/flat/$(mode)_$(corner).log 2>&1; \
+	    echo $$$$? > $(call grade_checks_dir,$(1))/flat/$(mode)_$(corner).status; } &)) \
+	wait
+	status=0; \
+	for run in func_slow func_fast shift_slow shift_fast; do \
+	  grep -E '^(PASS|FAIL|INFO)' $(call grade_checks_dir,$(1))/flat/$$$$run.log; \
+	  test "$$$$(cat $(call grade_checks_dir,$(1))/flat/$$$$run.status)" = 0 || status=1; \
+	done; \
+	python3 checks/hold_buffers.py $(call GRADE_VIEWS,$(1),nfp_tile) || status=1; \
+	exit $$$$status
+
+# clock skew of each level at the slow, typical and fast corners
+check-skew-$(1): $(call GRADE_VIEWS,$(1),nfp_tile) $(call GRADE_VIEWS,$(1),nfp_top)
+	rm -rf $(call grade_checks_dir,$(1))/skew && mkdir -p $(call grade_checks_dir,$(1))/skew
+	$(foreach design,nfp_tile nfp_top,$(foreach corner,slow typical fast,\
+	  { LEVEL=$(design) CORNER=$(corner) \
+	    LIB_FILES='$(call flat_libs,$(corner)) $(if $(filter nfp_top,$(design)),$(call grade_tile_lib,$(1),$(corner)))' \
+	    NETLIST=$(call GRADE_VIEWS,$(1),$(design)) SPEF=$(call grade_checks_dir,$(1))/views/$(design)/$(design).spef \
+	    SDC=constraints/$(design)_$(1)/func.sdc CLOCK_TREE=$$$$(cat $(call grade_checks_dir,$(1))/views/$(design)/clock_tree) \
+	    VIEWS="$$$$(cat $(call grade_checks_dir,$(1))/views/$(design)/source)" \
+	    THREADS=1 timeout 900 $(LAYPNR) -exit -no_init checks/clock_skew.tcl \
+	    > $(call grade_checks_dir,$(1))/skew/$(design)_$(corner).log 2>&1; \
+	    echo $$$$? > $(call grade_checks_dir,$(1))/skew/$(design)_$(corner).status; } &)) \
+	wait
+	status=0; \
+	for run in $(foreach design,nfp_tile nfp_top,$(foreach corner,slow typical fast,$(design)_$(corner))); do \
+	  grep -E '^(PASS|FAIL|INFO)' $(call grade_checks_dir,$(1))/skew/$$$$run.log; \
+	  test "$$$$(cat $(call grade_checks_dir,$(1))/skew/$$$$run.status)" = 0 || status=1; \
+	done; \
+	exit $$$$status
+endef
+$(foreach grade,$(GRADES),$(eval $(call grade_check_rules,$(grade))))
