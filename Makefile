@@ -387,6 +387,40 @@ check-floorplan: $(FINAL_DIR_nfp_tile)/nfp_tile.gds $(FINAL_DIR_nfp_top)/nfp_top
 	grep -hE '^(PASS|FAIL|INFO)' $(BUILD)/checks/floorplan/nfp_tile.log $(BUILD)/checks/floorplan/nfp_top.log; \
 	exit $$status
 
+# Floorplan, scan and bit-slice targets of each speed grade, outputs in build/checks_GRADE/floorplan.
+# A grade's configuration includes the 1.0 GHz level's, but the check reads MAX_ROUTING_LAYER only
+# from the lines of its CONFIG file, so make reads the configuration and the check gets the setting
+# as make sees it.
+define grade_check_floorplan
+.PHONY: check-floorplan-$(1)
+check-floorplan-$(1): $(BUILD)/nfp_tile_$(1)/final/nfp_tile.gds $(BUILD)/nfp_top_$(1)/final/nfp_top.gds
+	@mkdir -p $(BUILD)/checks_$(1)/floorplan
+	status=0; \
+	for level in nfp_tile_$(1) nfp_top_$(1); do \
+	  layer=$$$$(MAKEFLAGS= make --no-print-directory -s -f flow/$$$$level/config.mk \
+	    --eval 'routing_layer: ; @echo $$$$(MAX_ROUTING_LAYER)' routing_layer) || status=1; \
+	  { echo "# MAX_ROUTING_LAYER of flow/$$$$level/config.mk as make reads it"; \
+	    echo "export MAX_ROUTING_LAYER = $$$$layer"; } > $(BUILD)/checks_$(1)/floorplan/$$$$level.config.mk; \
+	done; \
+	LEVEL=nfp_tile DEF=$(BUILD)/nfp_tile_$(1)/final/nfp_tile.def LEF_FILES='$(FLOORPLAN_LEFS)' \
+	  CONFIG=$(BUILD)/checks_$(1)/floorplan/nfp_tile_$(1).config.mk \
+	  SCAN_CHAINS=$$(TILE_CHAINS) SITES=$(BUILD)/nfp_tile_$(1)/final/bit_slices.txt \
+	  openroad -exit -no_init checks/floorplan.tcl > $(BUILD)/checks_$(1)/floorplan/nfp_tile.log 2>&1 || status=1; \
+	LEVEL=nfp_top DEF=$(BUILD)/nfp_top_$(1)/final/nfp_top.def CONFIG=$(BUILD)/checks_$(1)/floorplan/nfp_top_$(1).config.mk \
+	  SCAN_CHAINS=$(TOP_CHAINS) SCAN_FIRST=$(TILE_CHAINS_AT_TOP) \
+	  LEF_FILES='$(FLOORPLAN_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(call grade_views,nfp_tile_$(1))/nfp_tile.lef' \
+	  openroad -exit -no_init checks/floorplan.tcl > $(BUILD)/checks_$(1)/floorplan/nfp_top.log 2>&1 || status=1; \
+	grep -hE '^(PASS|FAIL|INFO)' $(BUILD)/checks_$(1)/floorplan/nfp_tile.log $(BUILD)/checks_$(1)/floorplan/nfp_top.log; \
+	exit $$$$status
+
+# the grade's tiles and SRAMs where the 1.0 GHz top has them, and its tile's abstract as the 1.0 GHz tile's
+.PHONY: check-places-$(1)
+check-places-$(1):
+	python3 checks/places.py $(BUILD)/nfp_top/final/nfp_top.def $(BUILD)/nfp_top_$(1)/final/nfp_top.def \
+	  $(TILE_VIEWS)/nfp_tile.lef $(call grade_views,nfp_tile_$(1))/nfp_tile.lef
+endef
+$(foreach grade,$(GRADES),$(eval $(call grade_check_floorplan,$(grade))))
+
 .PHONY: clean-layout
 clean-layout:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
@@ -394,7 +428,8 @@ clean-layout:
 # continuous integration
 include ci.mk
 
-# own checks beside sign-off: check-slvt, check-scan, check-xprop, check-power, check-flat, check-skew
+# own checks beside sign-off: check-slvt, check-scan, check-xprop, check-power, check-flat, check-skew,
+# and checks-GRADE for each speed grade
 include tools/checks.mk
 
 # mutant survivors proved equal at module scope: check-mutant-proofs
