@@ -115,3 +115,28 @@ utl::info FLW 971 "Input registers: [dict size $registers] found, $moved moved t
 detailed_placement
 
 source $::env(COMMON_DIR)/post_cts.tcl
+
+# Hold repair at global route pads ends that already meet the margin narrowly, and it padded these
+# inputs where every one of them met it at both corners. An input that meets the margin at both
+# corners now keeps its nets as they are from here on.
+set kept 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || $name in {clk_core scan_en} || [string match scan_in* $name]} continue
+  set slack {}
+  foreach corner $::env(CORNERS) {
+    set paths [find_timing_paths -from [get_ports $name] -path_delay min -corner $corner]
+    if {[llength $paths]} { lappend slack [get_property [lindex $paths 0] slack] }
+  }
+  if {![llength $slack] || [tcl::mathfunc::min {*}$slack] < $::env(HOLD_SLACK_MARGIN)} continue
+  set nets [list [$bterm getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    $net setDoNotTouch 1
+    foreach iterm [sinks_of $net] {
+      if {[is_buffer [$iterm getInst]]} { lappend nets [[[$iterm getInst] findITerm Y] getNet] }
+    }
+  }
+  incr kept
+}
+utl::info FLW 972 "Input paths kept from later hold repair: $kept"
