@@ -61,6 +61,7 @@ set moved 0
 set copies 0
 set removed 0
 set resized 0
+set upper_loads {}
 dict for {leaf_name inputs} $leaves {
   set leaf [$block findInst $leaf_name]
   set leaf_net [[$leaf findITerm Y] getNet]
@@ -69,12 +70,8 @@ dict for {leaf_name inputs} $leaves {
   if {2 * [llength $inputs] < [llength [sinks_of $leaf_net]]} continue
   set upper_net [[$parent findITerm A] getNet]
 
-  # A driver of that net that is smaller than the parent takes the parent's size. The tree builder put
-  # it there as delay for one load, and the copies would slow it by about as much as they gain.
-  set upper [driver_of $upper_net]
-  if {$upper ne "NULL" && [is_buffer $upper] && [[$upper getMaster] getWidth] < [[$parent getMaster] getWidth]} {
-    $upper swapMaster [$parent getMaster]
-    incr resized
+  if {![dict exists $upper_loads [$upper_net getName]]} {
+    dict set upper_loads [$upper_net getName] [list [llength [sinks_of $upper_net]] [$parent getMaster]]
   }
 
   set x 0
@@ -109,6 +106,19 @@ dict for {leaf_name inputs} $leaves {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $net
     incr removed
+  }
+}
+# The tree builder put a small buffer for one load on some of these nets as delay. Where the
+# copies more than double its load, it takes the size of the parent below it, or it slows by about
+# as much as the copies gain.
+dict for {net_name load} $upper_loads {
+  lassign $load sinks_before parent_master
+  set net [$block findNet $net_name]
+  set upper [driver_of $net]
+  if {$upper eq "NULL" || ![is_buffer $upper] || [llength [sinks_of $net]] <= 2 * $sinks_before} continue
+  if {[[$upper getMaster] getWidth] < [$parent_master getWidth]} {
+    $upper swapMaster $parent_master
+    incr resized
   }
 }
 utl::info FLW 971 "Input registers: [dict size $registers] found, $moved moved to $copies leaves one level up, $resized tree buffers sized up, $removed removed"
