@@ -1,10 +1,7 @@
-# Input registers clocked one tree level early, then the tile's steps after the tree
-# The hub inputs go straight into registers, and their minimum budgets are FF figures that hold at
-# every corner. At SS the reference register's early arrival and the capturing register's late one
-# lie about 44 ps apart, so without padding these inputs miss hold at SS by up to 6 ps. The tree
-# builder holds these registers, which sit beside the clock pin, back to the tile's mean latency,
-# while every path that they launch has at least 16 ps of hold slack at FF. We therefore take them
-# off their leaf onto a copy of it that hangs one level higher up the tree.
+# Input registers one level higher up the clock tree, then the tile's steps after the tree
+# The input minimums are FF figures, and at SS the derated tree puts a capturing register's late
+# edge so far after the reference register's early one that every hub input needed a hold buffer.
+# The paths that these registers launch have hold slack to spare, so we clock them early instead.
 set block [ord::get_db_block]
 
 proc is_buffer {inst} {
@@ -27,11 +24,20 @@ proc sinks_of {net} {
   return $sinks
 }
 
+# data inputs: all but the clock, the scan enable and the scan inputs
+proc data_inputs {block} {
+  set bterms {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || $name in {clk_core scan_en} || [string match scan_in* $name]} continue
+    lappend bterms $bterm
+  }
+  return $bterms
+}
+
 # registers whose D input an input port reaches through buffers alone
 set registers {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[$bterm getIoType] ne "INPUT" || $name in {clk_core scan_en} || [string match scan_in* $name]} continue
+foreach bterm [data_inputs $block] {
   set nets [list [$bterm getNet]]
   while {[llength $nets]} {
     set nets [lassign $nets net]
@@ -55,8 +61,8 @@ dict for {name inst} $registers {
   }
 }
 
-# A leaf moves where input registers are at least half of its sinks and its parent is a buffer, not
-# a clock gate. Its input registers go to a copy of the leaf on the parent's input net.
+# Where input registers make at least half of a leaf's sinks and its parent is a buffer, not a clock
+# gate, they go to a copy of the leaf on the parent's input net.
 set moved 0
 set copies 0
 set removed 0
@@ -108,6 +114,7 @@ dict for {leaf_name inputs} $leaves {
     incr removed
   }
 }
+
 # The tree builder put a small buffer for one load on some of these nets as delay. Where the
 # copies more than double its load, it takes the size of the parent below it, or it slows by about
 # as much as the copies gain.
@@ -126,16 +133,13 @@ detailed_placement
 
 source $::env(COMMON_DIR)/post_cts.tcl
 
-# Hold repair at global route pads ends that already meet the margin narrowly, and it padded these
-# inputs where every one of them met it at both corners. An input that meets the margin at both
-# corners now keeps its nets as they are from here on.
+# Hold repair at global route also pads ends that meet the margin narrowly, and it padded inputs
+# that met it at both corners. Such an input keeps its nets as they are from here on.
 set kept 0
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[$bterm getIoType] ne "INPUT" || $name in {clk_core scan_en} || [string match scan_in* $name]} continue
+foreach bterm [data_inputs $block] {
   set slack {}
   foreach corner $::env(CORNERS) {
-    set paths [find_timing_paths -from [get_ports $name] -path_delay min -corner $corner]
+    set paths [find_timing_paths -from [get_ports [$bterm getName]] -path_delay min -corner $corner]
     if {[llength $paths]} { lappend slack [get_property [lindex $paths 0] slack] }
   }
   if {![llength $slack] || [tcl::mathfunc::min {*}$slack] < $::env(HOLD_SLACK_MARGIN)} continue
