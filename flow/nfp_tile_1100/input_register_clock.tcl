@@ -128,7 +128,7 @@ dict for {net_name load} $upper_loads {
     incr resized
   }
 }
-utl::info FLW 971 "Input registers: [dict size $registers] found, $moved moved to $copies leaves one level up, $resized tree buffers sized up, $removed removed"
+utl::info FLW 981 "Input registers: [dict size $registers] found, $moved moved to $copies leaves one level up, $resized tree buffers sized up, $removed removed"
 detailed_placement
 
 source $::env(COMMON_DIR)/post_cts.tcl
@@ -153,4 +153,4 @@ foreach bterm [data_inputs $block] {
   }
   incr kept
 }
-utl::info FLW 972 "Input paths kept from later hold repair: $kept"
+utl::info FLW 982 "Input paths kept from later hold repair: $kept"
