@@ -209,6 +209,8 @@ include tools/grade.mk
 $(foreach level,$(GRADE_LEVELS),$(eval $(call grade_stamps,$(level),$(call grade_base,$(level)))))
 $(foreach level,$(GRADE_LEVELS),$(foreach stage,$(STAGE_SDC),\
   $(eval $(BUILD)/$(level)/$(stage).sdc: $(BUILD)/$(level)/$(stage).odb ;)))
+# the 1.0 GHz levels' routed DEFs, which give the grade its pins
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/final/$(level).def: $(BUILD)/$(level)/final/$(level).gds ;))
 $(foreach level,$(GRADE_LEVELS),$(eval $(BUILD)/$(level)/final/6_final.odb \
   $(BUILD)/$(level)/final/6_final.spef: $(BUILD)/$(level)/final/$(call grade_base,$(level)).gds ;))
 

@@ -16,6 +16,3 @@ export FOOTPRINT_TCL = $(COMMON_DIR)/pins_from_def.tcl
 # the route ended one M4 track over at the tile's north end (specification, Speed grades).
 export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
   -root_buf BUFx12f_ASAP7_75t_L $(CTS_LIMITS) -apply_ndr none
-
-# clock tree: the input registers one level higher up the tree, then the tile's steps after the tree
-export POST_CTS_TCL = $(GRADE_DIR)/input_register_clock.tcl
