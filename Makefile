@@ -342,8 +342,9 @@ check-reference: $(REFERENCE_FILES)
 # IR maps of each level and supply from its latest sign-off run's static drop, red at the level's share
 ir_share_nfp_tile := 0.5
 ir_share_nfp_top := 1.5
+$(foreach level,$(GRADE_LEVELS),$(eval ir_share_$(level) := $(ir_share_$(call grade_base,$(level)))))
 .PHONY: ir_pictures
-ir_pictures: $(foreach level,$(LEVELS),runs/$(level)_ir_vdd.png runs/$(level)_ir_vss.png)
+ir_pictures: $(foreach level,$(LEVELS) $(GRADE_LEVELS),runs/$(level)_ir_vdd.png runs/$(level)_ir_vss.png)
 runs/%_ir_vdd.png: $(SIGNOFF_DIR)/%/ir/VDD.voltage.csv flow/common/ir_map.py
 	$(PYTHON) flow/common/ir_map.py $< 0.7 0.7 $(ir_share_$*) $@
 runs/%_ir_vss.png: $(SIGNOFF_DIR)/%/ir/VSS.voltage.csv flow/common/ir_map.py
