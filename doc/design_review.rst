@@ -6,7 +6,7 @@ through it: area and pin counts against the floorplan, timing budgets across the
 corners, the clock and power plans, and the design's own hazards. Only faults that could be shown
 with a failing case were kept. Each is listed with its severity, the fix now in the specification
 or the reason for none, and the test or run that covers it. S1 and S2 come from a second review of
-the reset and crossing behaviour.
+the reset and crossing behaviour, and R12 to R14 from the review of the 1.1 GHz speed grade's plan.
 
 A high severity means that a requirement fails or that the design cannot be built as planned. A
 medium severity means that a requirement is at risk or that a redesign is likely. The results in
@@ -159,3 +159,35 @@ the last column are from the first full pass through layout and sign-off (runs r
        records are discarded with ``NOCFG_ERR`` until a config record arrives.
      - Bench run ``protocol`` (records without a config record after a compute reset give no
        results and set ``NOCFG_ERR``).
+   * - R12
+     - The tile is 65.2% routed against the floorplan check's bound of 66%, about 52 um2 or 700
+       small buffers. Closing the grade's 56 ps in the tile by upsizing and setup buffers, with
+       more hold cells at FF, would overrun it, and a tile at 66% once overflowed global routing
+       by 218 tracks (run r07).
+     - medium
+     - Area-neutral means first, and the bound kept. Synthesis at 909 ps chooses SLVT on the cones
+       that need it (13.5% of the synthesized cells), and the layout's repair stays LVT. The
+       tile's worst path of the 1.0 GHz grade then has +20.4 ps at placement, with no upsizing,
+       useful skew or layout Vt swap (Specification, Speed grades).
+     - The tile's utilization at each placed trial (61.7% to 61.9%, run r18) and the floorplan
+       check on the routed grade (run r19).
+   * - R13
+     - The carried fixes sit in files that the 1.0 GHz build reads, and any change there moves its
+       placement. The top's ``frozen`` check would still pass against a rebuilt base, while
+       revision 2's ECO no longer stands on release 1.2's masks, and no checksum of release 1.2's
+       views was committed.
+     - high
+     - Every grade setting is in files of the grade's own (``flow/*_1100``,
+       ``constraints/*_1100``, ``tools/grade.mk``), and no input of the 1.0 GHz stages changed.
+       The sums of a clean build of release 1.2's views are committed as
+       ``runs/grade_1000_reference.sha256``, and ``make signoff`` compares the build with them.
+     - ``check-reference`` in the clean build of release 1.3 (run r19).
+   * - R14
+     - The tile's port maximums are repeated-wire estimates with no period in them, and the
+       minimums are FF hold figures. Deriving them again at 909 ps reopens the tile, top and flat
+       loop that took three builds (r09, r10, r12) to settle at 1.0 GHz.
+     - medium
+     - The 1.0 GHz budgets are kept in the grade's constraints, and only ``rst_core_n``'s minimum
+       moves, to ``clk_en``'s 24 ps, because both leave the hub by the same structure. The grade is
+       judged by flat timing.
+     - Flat timing of the grade, with the delivered minimums against each budget (run r19).

@@ -209,6 +209,32 @@ The next ECO starts from the released top's routed database and runs the same st
 
 The tile is not touched by a top ECO. Its views and GDS stay byte for byte as released.
 
+Speed grades
+------------
+
+The macro comes in two speed grades with the same outline, pins, tile and SRAM places, ports and
+interface (Specification, Speed grades). Take the 1.0 GHz grade where ``clk_core`` runs at 1.0 GHz
+or slower, and the 1.1 GHz grade where it runs at up to 1.1 GHz. Either drops into the other's
+place in the chip's floorplan with no change to the routing around it.
+
+=========================== ======================================= =======================================
+Item                        1.0 GHz grade                           1.1 GHz grade
+=========================== ======================================= =======================================
+``make handoff`` folder     ``build/handoff``                       ``build/handoff_1100``
+Revision                    2, by a metal-only ECO on revision 1    2, a mask set of its own
+``clk_core`` in ``func``    1000 ps                                 909 ps
+Timing views                the top's Liberty at 1.0 GHz            the top's Liberty at 909 ps
+SDC                         ``nfp_top_func.sdc`` at 1000 ps         ``nfp_top_func.sdc`` at 909 ps
+Spare cells                 285 at the top, 266 a tile; four top    285 at the top, 266 a tile, all free
+                            spares used by the ECO
+=========================== ======================================= =======================================
+
+The two grades' netlists, GDS and SPEF differ in every cell, since the 1.1 GHz grade is synthesized
+and laid out at its own clock. Their Liberty views have the same pins and different arcs. The shift
+mode and the register port are the same in both. Power rises with the clock. The power and IR
+figures of the 1.1 GHz grade are at 909 ps, but the SRAM's power is the requirements' 1.5 mW, which
+is given at 1.0 GHz and is not scaled.
+
 Estimated and open
 ------------------
 

@@ -619,3 +619,144 @@ M4 and the vias V1 to V3 only: M4 because two of the nets that lost a pin had ru
 joined net runs there. M5 to M9, their vias, every cell, the fill, the pins and the outline stay
 as the base's. The sign-off command's ``frozen`` check compares the result with the base, and its
 ``equiv`` and ``rtl`` checks prove the ECO's netlist against the revised synthesis and the RTL.
+
+Speed grades
+------------
+
+The macro is built in two speed grades on one floorplan. The 1.0 GHz grade is release 1.2 as it
+stands: the base of revision 1 and revision 2 made from it by the metal-only ECO. The 1.1 GHz grade
+is a new mask set of revision 2, laid out from the current RTL with no ECO, for a product that takes
+the macro as a drop-in at a faster clock.
+
+========================= ======================================= =======================================
+Item                      1.0 GHz grade                           1.1 GHz grade
+========================= ======================================= =======================================
+``clk_core`` in ``func``  1000 ps                                 909 ps
+Levels and configurations ``nfp_tile``, ``nfp_top``               ``nfp_tile_1100``, ``nfp_top_1100``
+RTL                       revision 1, then revision 2 by ECO      revision 2
+Build folders             ``build/nfp_tile``, ``build/nfp_top``   ``build/nfp_tile_1100``,
+                          (ECO in ``build/nfp_top/eco``)          ``build/nfp_top_1100``
+Settings                  ``flow/nfp_tile``, ``flow/nfp_top``,    ``flow/nfp_tile_1100``,
+                          ``constraints/nfp_tile``,               ``flow/nfp_top_1100``,
+                          ``constraints/nfp_top``                 ``constraints/nfp_*_1100``
+Hand-off views            ``build/handoff``                       ``build/handoff_1100``
+========================= ======================================= =======================================
+
+What the grades share
+~~~~~~~~~~~~~~~~~~~~~
+
+Both grades have the same ports, the tile master's outline (58.752 x 116.640 um) and pins, the top's
+outline, pins, tile and SRAM places, the bit slices, the spare-cell plan, the scan plan, the power
+grids of the tile and of the top's tiles and SRAMs, and the tile port budgets, with one minimum
+changed as given below. The grade's floorplan takes the outline as numbers, and every pin of both
+levels is copied from the 1.0 GHz grade's routed DEF and fixed there (``flow/common/pins_from_def.tcl``),
+because the pin script places the pins by the netlist, and the grade's netlist is a new one. The
+sign-off command's ``frozen`` check compares the grade's pins, pin order and outline with the 1.0 GHz
+grade's, and our own check compares the tiles' and SRAMs' places.
+
+The shift mode is the same in both grades (both clocks at 10 ns), and so is every other limit: the
+uncertainties, the 5% derates, the port budgets of the requirements, ``clk_reg``, the IR drop, the
+layers, the cell counts, the die area and the throughput goal per kilocycle.
+
+What differs
+~~~~~~~~~~~~
+
+======================= ========================================= =========================================
+Item                    1.0 GHz grade                             1.1 GHz grade
+======================= ========================================= =========================================
+Synthesis               at 1000 ps, SLVT where its estimate       at 909 ps, the same leakage price; SLVT
+                        needs it                                  13.5% of the tile's synthesized cells
+SLVT in layout repair   none at either level                      none in the tile; logic cells at the top
+                                                                  from the tree on
+SLVT expected, routed   tile 3%, top 0%                           tile 8%, top 3% (stream ports and the
+                                                                  drain's enables)
+Setup and hold margins  tile 20 ps setup; hold 6 ps at FF at      the same
+                        both levels
+Clock tree              skew 25 ps, slew 60 ps, BUFx12f, BUFx8    the same targets and buffers, no
+                        and BUFx4f, double spacing on root nets   double-spacing rule
+Top grid                four cut rows in every M5-to-M8 stack     two in the top grid's own stacks
+Drain output stage      placed freely                             fenced in the east end zone, its gates
+                                                                  a buffer later
+``rst_core_n`` minimum  30 ps                                     24 ps
+======================= ========================================= =========================================
+
+How the grade closes
+~~~~~~~~~~~~~~~~~~~~
+
+Synthesis sets most of the grade's speed. At 909 ps it maps the tile with SLVT on the cones that its
+estimate needs, 13.5% of the cells against 9.1% at 1.0 GHz, and 1.8% more cell area (3,576 against
+3,512 um2). The tile's layout repair still takes LVT only, as in the 1.0 GHz grade, and the tile then
+places with +14 ps of setup at SS and routes at 65.7% utilization, against 65.2% at 1.0 GHz. The layout steps of
+the tile are otherwise the 1.0 GHz grade's.
+
+The top needed three changes, all at the drain's output stage, whose 129-bit output register and
+two-entry output buffer are clocked through three gates enabled from ``m_axis_tready``. The tree
+clocks those gates about 80 ps ahead of the mean register arrival at SS, because each drives 129
+registers, and the input's budget counts from the mean:
+
+* The output stage (the m_axis register, ``m_axis_tvalid``, the output buffer, its count and gates)
+  is fenced into the east end zone beside the m_axis pins. Left free, the placer put
+  ``m_axis_tvalid`` in the spine, 250 um from its pin, and ``m_axis_tready`` crossed that distance
+  twice on its way to the gates.
+* Until the tree is built, the flow's constraints give ``m_axis_tready`` 590 ps in place of 500 ps,
+  so that synthesis and placement, whose clocks are ideal, see the early captures.
+* After the tree, the three gates' clock pins take a BUFx4f on each clock net that feeds them
+  (two in the release build), which moves their registers to the mean arrival (they were about
+  20 ps ahead) and gives the enables that delay.
+
+From the tree on, the top's repair may take SLVT logic cells. Registers and clock gates stay LVT in
+both grades.
+
+The tile's input hold buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile has a hold buffer on almost every input bit, in both grades (185 on 138 of the grade's 143
+bits). The input minimums are FF figures, but one SDC holds them at every corner. At SS the 5%
+derates over about 230 ps of tree put a capturing register's late edge 44 ps after the reference
+register's early one, so with 10 ps of uncertainty and the hold time the ``jb_`` bits need about
+60 ps and have about 58. At FF they have 9 ps to spare. The tree is not at fault, since it clocks the
+capturing registers at the mean arrival, and the budgets cannot differ by corner in one SDC. A trial
+clocked the 125 input registers one tree level early, 13 to 18 ps ahead of the mean at SS, and kept
+the inputs that then met the hold margin from later repair. That left 50 input hold buffers on 22
+bits and cost the tile 3 ps of setup (run r18). The top rebuilt on that tile lost its margin on
+``m_axis_tready``, whose paths move by 25 ps from one placement to the next, and its flat hold at SS
+fell to 0.0 ps, so the release build does not carry the trial.
+
+Carried changes
+~~~~~~~~~~~~~~~
+
+The grade also takes the changes that release 1.2 left to the next base (run r17):
+
+* The tree builder's double-spacing rule on the tree's root nets is left off at both levels. The rule
+  guards the root nets against crosstalk, which sign-off does not analyse. With it, the top's global
+  route overflowed on M6 where the M5-to-M8 stacks land, and the tile's ended one M4 track over.
+* The top grid's own M5-to-M8 stacks take two cut rows, not four, so their M6 landing is 0.17 um
+  tall and leaves most of the M6 tracks of a global-route cell free. The tiles' and SRAMs' stacks
+  keep four rows.
+* ``rst_core_n`` into the tile takes ``clk_en``'s minimum of 24 ps. Both leave the hub from a
+  register on an ungated leaf through one inverter, and the 30 ps taken from run r10 depended on
+  that build's lead of the hub leaf over the tile's reference register.
+* At 909 ps the two clocks share no period, so the flow's constraints leave the setup of
+  ``scan_en`` to sign-off's shift mode. Otherwise the flow saw 1 ps between the nearest edges of
+  ``clk_core`` and ``clk_reg`` and buffered the enable for nothing. The crossings' bounds of one
+  ``clk_core`` period become 909 ps.
+
+``clk_en`` at 909 ps
+~~~~~~~~~~~~~~~~~~~~
+
+The tile side of ``clk_en`` must fit the root gate's setup (45 ps at SS), the tile's insertion delay
+(227 ps in the grade) and about 20 ps from the pin to the gate into the period less the setup
+uncertainty. That leaves 909 - 30 - 227 - 45 - 20 = 587 ps for the hub, which needs about 174 ps.
+The budget stays at 400 ps, which leaves about 226 ps of slack on the hub's side and 187 ps on the
+tile's.
+
+Building the grades
+~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` builds both grades and signs off all four levels. The 1.0 GHz grade's stages are as
+release 1.2 has them, and none of their inputs changed for the grade, so ``make`` builds that grade
+to the same bytes. ``runs/grade_1000_reference.sha256`` holds the sums of a clean build of
+release 1.2's views, and ``make check-reference`` compares the build with them. Each grade level
+``LEVEL_1100`` builds stage by stage into ``build/LEVEL_1100`` from ``flow/LEVEL_1100/config.mk``,
+which includes the 1.0 GHz level's configuration and then changes what the grade changes, and from
+``constraints/LEVEL_1100``. The grade's top takes the grade's tile views and GDS.
