@@ -2,7 +2,8 @@ Integration notes
 =================
 
 ``nfp_top`` is delivered as a hard macro for ASAP7 with sixteen hardened tiles and four SRAMs inside.
-It is closed at 1.0 GHz at SS and placed eight times on the chip. This chapter lists what chip
+It is built in two speed grades, closed at 1.0 GHz and at 1.1 GHz at SS, on one floorplan (Speed
+grades below), and placed eight times on the chip. This chapter lists what chip
 integration receives and what it must provide. The figures here are the specification's targets.
 Measured results are recorded with their runs in ``runs/``.
 
@@ -10,7 +11,8 @@ Views
 -----
 
 ``make handoff`` writes the views below to ``build/handoff`` from the routed databases of both
-levels. It runs after ``make signoff``, whose extraction gives the SPEF files. The last column says
+levels of the 1.0 GHz grade, and the same set of the 1.1 GHz grade to ``build/handoff_1100``
+(without the ECO's patch and layer report, since that grade has no ECO). It runs after ``make signoff``, whose extraction gives the SPEF files. The last column says
 which check read each view in run r16, the build of release 1.2.
 
 .. list-table::
@@ -243,5 +245,6 @@ Estimated and open
   own sign-off figure; idle and busy power, from zero-delay activity, without glitch power.
 * No GDS of the SRAM: its cell in the merged GDS is empty, and the chip team adds the memory's own
   layout.
-* Open: the top's mutant score (25 of 30 caught, limit 26), so the macro is not signed off; see the
-  README and ``signoff/pending``.
+* Open: the top's mutant score (25 of 30 caught, limit 26) in both grades, so the macro is not
+  signed off; in the 1.1 GHz grade also one gatesim run of the tile, which the locked testbench
+  fails before any reset; see the README and ``signoff/pending``.
