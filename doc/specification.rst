@@ -517,6 +517,20 @@ The first estimate of about 3,600 tile flops proved low. The first synthesis of 
 were raised from 14 and 32 to 16 and 44 before any layout was made. Sixteen chains leave the tile
 about 15% of headroom.
 
+Testbench
+---------
+
+The top-level testbench reaches the macro through its ports only. It compares every result beat
+with the reference model's expected beats, in order and bit for bit, and checks the handshake rules
+of both stream ports and of the four-phase register port. The ports must also stay quiet during a
+reset and for a few cycles after it.
+
+The checks of each domain arm at the first reset of that domain that the bench drives. The compute
+checks arm at the first compute reset and the register checks at the first register reset. The
+candidate FIFO scoreboard of the directed runs also arms at the first compute reset. Before a
+domain's reset has acted the interface defines none of its outputs, and a random start state can
+offer a beat or leave a reset level low, so nothing is checked there.
+
 Threshold voltages
 ------------------
 

@@ -100,7 +100,8 @@ module nfp_tb;
 
   // bench state
   int errors;
-  bit armed;
+  bit core_armed;
+  bit reg_armed;
   longint cycle;
   longint reg_cycle;
 
@@ -224,7 +225,7 @@ module nfp_tb;
 
     cycle++;
 
-    if (armed) begin
+    if (core_armed) begin
       quiet = core_low_run >= RESET_LATENCY ||
               (core_last_run >= RESET_LATENCY && core_high_run > 0 && core_high_run < RELEASE_QUIET_CYCLES);
 
@@ -354,7 +355,7 @@ module nfp_tb;
 
     reg_cycle++;
 
-    if (armed) begin
+    if (reg_armed) begin
       quiet = reg_low_run >= RESET_LATENCY || (reg_last_run >= RESET_LATENCY && reg_high_run == 1);
 
       if (quiet) begin
@@ -544,7 +545,7 @@ module nfp_tb;
   // its config record is offered from the first cycle after the reset.
   task automatic core_reset(input int cycles, input nfp_case restart = null, input bit list_en = 1'b1);
     @(negedge clk_core);
-    armed = 1'b1;
+    core_armed = 1'b1;
     rst_core_n = 1'b0;
     forget_compute_state();
     source_probe = 1'b1;
@@ -563,7 +564,7 @@ module nfp_tb;
   task automatic reg_reset(input int cycles, input logic [15:0] address, output logic [31:0] rdata,
                            output bit done);
     @(negedge clk_reg);
-    armed = 1'b1;
+    reg_armed = 1'b1;
     rst_reg_n = 1'b0;
     reg_takeovers++;
     reg_busy = 1'b1;
@@ -1330,7 +1331,8 @@ module nfp_tb;
   initial begin
     // every bench variable is set here, since a random start also fills the bench's own
     errors = 0;
-    armed = 1'b0;
+    core_armed = 1'b0;
+    reg_armed = 1'b0;
     cycle = 0;
     reg_cycle = 0;
     source_probe = 1'b0;

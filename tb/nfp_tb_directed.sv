@@ -16,6 +16,9 @@ package nfp_tb_directed_pkg;
 
   localparam int FIFOS = 16;
 
+  // the compute reset's distribution takes at most 8 cycles
+  localparam int RESET_REACH_CYCLES = 8;
+
   int fifos_attached = 0;
   int fifo_level [FIFOS];
 
@@ -61,9 +64,12 @@ module nfp_tb_fifo_check
 
   always @(posedge clk) begin
     candidate_t item;
+    // The checks arm only once the bench's first compute reset has reached this FIFO, since a
+    // random start can hold reset_n low, or pulse it, before any reset is driven.
     if (!reset_n) begin
       held.delete();
-      checks_on = 1'b1;
+      if (nfp_tb.core_armed && !nfp_tb.rst_core_n && nfp_tb.core_low_run >= RESET_REACH_CYCLES)
+        checks_on = 1'b1;
     end else if (checks_on) begin
       // occupancy before this edge
       if (int'(count) != held.size())
