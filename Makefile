@@ -339,6 +339,16 @@ check-reference: $(REFERENCE_FILES)
 	sha256sum -c runs/grade_1000_reference.sha256 > $(SIGNOFF_DIR)/reference.log 2>&1; \
 	  echo $$? > $(SIGNOFF_DIR)/reference.status; cat $(SIGNOFF_DIR)/reference.log
 
+# Testbench checks on the RTL: reset faults planted in copies of rtl/ must each fail a run at both
+# periods from zeros and from all ones, and a sweep of the cases run from all ones must find no
+# domain's checks armed before that domain's first reset.
+.PHONY: bench-faults bench-arm-sweep
+bench-faults:
+	BUILD=$(BUILD)/bench_faults JOBS=4 tb/plant_faults.sh
+
+bench-arm-sweep:
+	BUILD=$(BUILD)/bench_arm_sweep JOBS=4 tb/arm_sweep.sh
+
 # IR maps of each level and supply from its latest sign-off run's static drop, red at the level's share
 ir_share_nfp_tile := 0.5
 ir_share_nfp_top := 1.5
