@@ -6,7 +6,8 @@ through it: area and pin counts against the floorplan, timing budgets across the
 corners, the clock and power plans, and the design's own hazards. Only faults that could be shown
 with a failing case were kept. Each is listed with its severity, the fix now in the specification
 or the reason for none, and the test or run that covers it. S1 and S2 come from a second review of
-the reset and crossing behaviour, and R12 to R14 from the review of the 1.1 GHz speed grade's plan.
+the reset and crossing behaviour, and R12 to R14 from the review of the 1.1 GHz speed grade's plan. R15 is
+a fault of the testbench that sign-off's gate-level runs of that grade found.
 
 A high severity means that a requirement fails or that the design cannot be built as planned. A
 medium severity means that a requirement is at risk or that a redesign is likely. The results in
@@ -191,3 +192,19 @@ the last column are from the first full pass through layout and sign-off (runs r
        moves, to ``clk_en``'s 24 ps, because both leave the hub by the same structure. The grade is
        judged by flat timing.
      - Flat timing of the grade, with the delivered minimums against each budget (run r19).
+   * - R15
+     - The testbench armed both monitors at whichever reset it drove first. With seed 7 at
+       0.909 ns the register reset started at 41.370 ns and the first compute reset at
+       41.860 ns. From the all-ones start the design, not yet reset, offered a beat on the
+       ``clk_core`` edge between them, and the bench failed the ``crossing_core`` run on an
+       unexpected result beat, on the RTL and on both netlists of the 1.1 GHz tile (run r19). In
+       40 seeds of the ``cases`` run from all ones the compute checks armed early in 4 at each
+       period and the register checks in 9 and 16. The directed bench's candidate-FIFO scoreboard
+       armed on any low reset, also one left by a random start.
+     - medium
+     - Each domain's checks arm at the first reset of that domain that the bench drives, and the
+       scoreboard once the first compute reset has reached its FIFO (Specification, Testbench).
+       No check was removed or narrowed.
+     - Gatesim of both grades with the new bench, the sweep of 40 seeds from all ones at both
+       periods (``make bench-arm-sweep``) and three reset faults planted in copies of the RTL
+       (``make bench-faults``), all in run r20.

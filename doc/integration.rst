@@ -246,5 +246,5 @@ Estimated and open
 * No GDS of the SRAM: its cell in the merged GDS is empty, and the chip team adds the memory's own
   layout.
 * Open: the top's mutant score (25 of 30 caught, limit 26) in both grades, so the macro is not
-  signed off; in the 1.1 GHz grade also one gatesim run of the tile, which the locked testbench
-  fails before any reset; see the README and ``signoff/pending``.
+  signed off. Both grades' tiles are signed off (release 1.3.1); see the README and
+  ``signoff/pending``.
