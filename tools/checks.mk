@@ -252,6 +252,26 @@ $(foreach level,nfp_top $(filter nfp_top_%,$(GRADE_LEVELS)),$(eval $(call drain_
 .PHONY: drain-branch
 drain-branch: drain-branch-nfp_top $(addprefix drain-branch-,$(filter nfp_top_%,$(GRADE_LEVELS)))
 
+# Hold cells on m_axis_tready's paths into the drain of each grade's routed top, at SS and FF, with
+# the worst hold path's share of them and the port's setup (checks/tready_padding.tcl)
+TREADY_DIR := $(CHECKS)/tready
+define tready_padding_rule
+.PHONY: tready-padding-$(1)
+tready-padding-$(1):
+	@rm -rf $(TREADY_DIR)/$(1) && mkdir -p $(TREADY_DIR)/$(1)
+	@test -f $(call routed_dir,$(1))/6_final.odb -a -f $(call routed_dir,$(1))/nfp_top.spef \
+	  || { echo "FAIL tready padding $(1): no routed database and SPEF in $(call routed_dir,$(1))"; exit 1; }
+	status=0; \
+	$(foreach corner,slow fast,\
+	  LEVEL=$(1) CORNER=$(corner) LIB_FILES='$(call drain_libs,$(corner),$(1))' \
+	    DATABASE=$(call routed_dir,$(1))/6_final.odb SPEF=$(call routed_dir,$(1))/nfp_top.spef \
+	    SDC=constraints/$(1)/func.sdc PORT=m_axis_tready THREADS=$(CHECK_THREADS) \
+	    timeout 900 $(LAYPNR) -exit -no_init checks/tready_padding.tcl > $(TREADY_DIR)/$(1)/$(corner).log 2>&1 || status=1; \
+	  grep -E '^(INFO|FAIL)' $(TREADY_DIR)/$(1)/$(corner).log || status=1;) \
+	exit $$$$status
+endef
+$(foreach level,$(filter nfp_top_%,$(GRADE_LEVELS)),$(eval $(call tready_padding_rule,$(level))))
+
 # Own checks of each speed grade (Makefile, Speed grades) on the grade's routed levels, LEVEL_GRADE,
 # with outputs in build/checks_GRADE. They follow the rules above, which stay as release 1.2 has
 # them. The four-state check reads only the RTL, which every grade shares, so check-xprop serves
@@ -284,9 +304,12 @@ $(call GRADE_VIEWS,$(1),$(2)): $(call grade_checks_dir,$(1))/views/$(2)/source.s
 endef
 $(foreach grade,$(GRADES),$(foreach design,nfp_tile nfp_top,$(eval $(call grade_check_views,$(grade),$(design)))))
 
+# sign-off's name of a corner
+signoff_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+
 # $(1): grade
 define grade_check_rules
-.PHONY: checks-$(1) check-slvt-$(1) check-scan-$(1) check-power-$(1) check-flat-$(1) check-skew-$(1)
+.PHONY: checks-$(1) check-slvt-$(1) check-scan-$(1) check-power-$(1) check-flat-$(1) check-skew-$(1) check-flat-planted-$(1)
 checks-$(1): check-slvt-$(1) check-scan-$(1) check-power-$(1) check-flat-$(1) check-skew-$(1)
 
 # cell models as above, in the grade's own folder
@@ -351,33 +374,58 @@ check-power-$(1): $(call grade_cell_models,$(1)) $(call GRADE_VIEWS,$(1),nfp_til
 	status=$$$$?; grep -E '^(PASS|FAIL|INFO|FIGURE)' $(call grade_checks_dir,$(1))/power/power.log; \
 	rm -f $(call grade_checks_dir,$(1))/power/*.vcd; exit $$$$status
 
-# flat timing of the top with the tiles as their netlists, each mode and corner in its own session
+# flat timing of the top with the tiles as their netlists, each mode and corner in its own session,
+# SS, TT and FF, each against the tile's constraints of that corner as its flow wrote them, and each
+# input group's delivered minimum held to that corner's budget (BUDGET_VERDICT)
 check-flat-$(1): $(call GRADE_VIEWS,$(1),nfp_tile) $(call GRADE_VIEWS,$(1),nfp_top)
 	rm -rf $(call grade_checks_dir,$(1))/flat && mkdir -p $(call grade_checks_dir,$(1))/flat
-	$(foreach mode,func shift,$(foreach corner,slow fast,\
+	$(foreach mode,func shift,$(foreach corner,slow typical fast,\
 	  { MODE=$(mode) CORNER=$(corner) LIB_FILES='$(call flat_libs,$(corner))' \
 	    TILE_NETLIST=$(call GRADE_VIEWS,$(1),nfp_tile) TILE_SPEF=$(call grade_checks_dir,$(1))/views/nfp_tile/nfp_tile.spef \
 	    TOP_NETLIST=$(call GRADE_VIEWS,$(1),nfp_top) TOP_SPEF=$(call grade_checks_dir,$(1))/views/nfp_top/nfp_top.spef \
 	    SDC=constraints/nfp_top_$(1)/$(mode).sdc CLOCK_TREE=$$$$(cat $(call grade_checks_dir,$(1))/views/nfp_top/clock_tree) \
 	    VIEWS="$$$$(cat $(call grade_checks_dir,$(1))/views/nfp_top/source); $$$$(cat $(call grade_checks_dir,$(1))/views/nfp_tile/source)" \
-	    TILE_SDC=$(call grade_final,$(1),nfp_tile)/6_final.sdc \
+	    TILE_SDC=$(call grade_final,$(1),nfp_tile)/6_final_$(call signoff_corner,$(corner)).sdc BUDGET_VERDICT=1 \
 	    REPORT_DIR=$(call grade_checks_dir,$(1))/flat THREADS=1 timeout 1800 $(LAYPNR) -exit -no_init checks/flat_timing.tcl \
 	    > $(call grade_checks_dir,$(1))/flat/$(mode)_$(corner).log 2>&1; \
 	    echo $$$$? > $(call grade_checks_dir,$(1))/flat/$(mode)_$(corner).status; } &)) \
 	wait
 	status=0; \
-	for run in func_slow func_fast shift_slow shift_fast; do \
+	for run in func_slow func_typical func_fast shift_slow shift_typical shift_fast; do \
 	  grep -E '^(PASS|FAIL|INFO)' $(call grade_checks_dir,$(1))/flat/$$$$run.log; \
 	  test "$$$$(cat $(call grade_checks_dir,$(1))/flat/$$$$run.status)" = 0 || status=1; \
 	done; \
 	python3 checks/hold_buffers.py $(call GRADE_VIEWS,$(1),nfp_tile) || status=1; \
+	python3 checks/hold_classes.py $(call GRADE_VIEWS,$(1),nfp_tile) $(call grade_final,$(1),nfp_tile)/scan_chains.txt \
+	  $(call GRADE_VIEWS,$(1),nfp_top) $(1) || status=1; \
 	exit $$$$status
+
+# The flat check seen to fail: the FF session with the tile's jb_ minimum raised above what the
+# hubs deliver must fail on that group's delivered minimum, and on nothing else.
+check-flat-planted-$(1): $(call GRADE_VIEWS,$(1),nfp_tile) $(call GRADE_VIEWS,$(1),nfp_top)
+	rm -rf $(call grade_checks_dir,$(1))/flat_planted && mkdir -p $(call grade_checks_dir,$(1))/flat_planted
+	sed -E 's/^set_input_delay [0-9.]+ (-clock \[get_clocks \{clk_core\}\] -min .*\[get_ports \{jb_)/set_input_delay 90.0000 \1/' \
+	  $(call grade_final,$(1),nfp_tile)/6_final_FF.sdc > $(call grade_checks_dir,$(1))/flat_planted/tile_FF.sdc
+	test "$$$$(diff $(call grade_final,$(1),nfp_tile)/6_final_FF.sdc $(call grade_checks_dir,$(1))/flat_planted/tile_FF.sdc | grep -c '^>')" -gt 100
+	MODE=func CORNER=fast LIB_FILES='$(call flat_libs,fast)' \
+	  TILE_NETLIST=$(call GRADE_VIEWS,$(1),nfp_tile) TILE_SPEF=$(call grade_checks_dir,$(1))/views/nfp_tile/nfp_tile.spef \
+	  TOP_NETLIST=$(call GRADE_VIEWS,$(1),nfp_top) TOP_SPEF=$(call grade_checks_dir,$(1))/views/nfp_top/nfp_top.spef \
+	  SDC=constraints/nfp_top_$(1)/func.sdc CLOCK_TREE=$$$$(cat $(call grade_checks_dir,$(1))/views/nfp_top/clock_tree) \
+	  VIEWS="planted" TILE_SDC=$(call grade_checks_dir,$(1))/flat_planted/tile_FF.sdc BUDGET_VERDICT=1 \
+	  REPORT_DIR=$(call grade_checks_dir,$(1))/flat_planted THREADS=1 timeout 1800 $(LAYPNR) -exit -no_init checks/flat_timing.tcl \
+	  > $(call grade_checks_dir,$(1))/flat_planted/func_fast.log 2>&1; \
+	status=$$$$?; grep -E '^(PASS|FAIL)' $(call grade_checks_dir,$(1))/flat_planted/func_fast.log; \
+	test $$$$status = 1 && \
+	test "$$$$(grep -c '^FAIL' $(call grade_checks_dir,$(1))/flat_planted/func_fast.log)" = 1 && \
+	grep -q '^FAIL flat func fast jb_ delivered input minimum' $(call grade_checks_dir,$(1))/flat_planted/func_fast.log \
+	  && echo "PASS planted budget: the flat check failed on jb_ alone" \
+	  || { echo "FAIL planted budget: the flat check did not fail on jb_ alone"; exit 1; }
 
 # clock skew of each level at the slow, typical and fast corners
 check-skew-$(1): $(call GRADE_VIEWS,$(1),nfp_tile) $(call GRADE_VIEWS,$(1),nfp_top)
 	rm -rf $(call grade_checks_dir,$(1))/skew && mkdir -p $(call grade_checks_dir,$(1))/skew
 	$(foreach design,nfp_tile nfp_top,$(foreach corner,slow typical fast,\
-	  { LEVEL=$(design) CORNER=$(corner) \
+	  { LEVEL=$(design) CORNER=$(corner) SIGNOFF_CORNER=$(call signoff_corner,$(corner)) \
 	    LIB_FILES='$(call flat_libs,$(corner)) $(if $(filter nfp_top,$(design)),$(call grade_tile_lib,$(1),$(corner)))' \
 	    NETLIST=$(call GRADE_VIEWS,$(1),$(design)) SPEF=$(call grade_checks_dir,$(1))/views/$(design)/$(design).spef \
 	    SDC=constraints/$(design)_$(1)/func.sdc CLOCK_TREE=$$$$(cat $(call grade_checks_dir,$(1))/views/$(design)/clock_tree) \

@@ -34,7 +34,12 @@ grade_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   BASE_DEF=$(abspath $(BUILD)/$(3)/final/$(3).def) \
   CTS_LIMITS='$(CTS_LIMITS)' \
   SYNTH_NETLIST_FILES=$(abspath $(BUILD)/$(1)/synth/$(3).v) \
-  DONT_USE_CELLS='$(or $(GRADE_DONT_USE_$(1)_$(2)),$(GRADE_DONT_USE_$(1)))'
+  DONT_USE_CELLS='$(or $(GRADE_DONT_USE_$(1)_$(2)),$(GRADE_DONT_USE_$(1)))' \
+  $(GRADE_ORFS_VARS_$(1)_$(2))
+
+# A stage listed in GRADE_SOURCED_SDC_LEVEL starts from a constraints file that only sources the
+# level's constraints, in place of the one that the stage before wrote (Makefile gives the reasons).
+grade_stage_sdc = $(if $(filter $(3),$(GRADE_SOURCED_SDC_$(1))),echo "source $(abspath constraints/$(1)/flow.sdc)" > $(2))
 
 # $(1): grade level, $(3): design
 define grade_rules
@@ -46,7 +51,7 @@ $(BUILD)/$(1)/synth/$(3).v: $(BUILD)/$(1)/stamps/synth.sha
 	  LIB_FILES='$(SLOW_LIBS) $(if $(filter nfp_top,$(3)),$(SRAM_LIB) $(abspath $(call grade_views,$(1))/nfp_tile_ss.lib))' \
 	  SYNTH_BLACKBOXES='$(if $(filter nfp_top,$(3)),nfp_tile)' \
 	  VERILOG_FILES='$(abspath $(RTL))' \
-	  SDC_DIR=/opt/signoff SDC_FILE=$(abspath constraints/$(1)/flow.sdc) \
+	  SDC_DIR=/opt/signoff SDC_FILE=$(abspath constraints/$(1)/flow.sdc) SIGNOFF_CORNER=SS \
 	  $(GATESYN) --run-record $$(abspath $$(@D))/run.json $(GRADE_SYNTH_SCRIPT_$(1)) > $$(@D)/synth.log 2>&1 \
 	  || { tail -20 $$(@D)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-2]|PROOF-001" $$(@D)/synth.log
@@ -91,18 +96,21 @@ $(BUILD)/$(1)/global_route/5_1_grt.odb: $(BUILD)/$(1)/stamps/global_route.sha
 	rm -rf $$(@D) && mkdir -p $$(@D)
 	cp $(BUILD)/$(1)/cts/4_cts.odb $(BUILD)/$(1)/cts/4_cts.sdc $$(@D)/
 	$(call carry,cts,$$(@D),bit_slices.txt scan_chains.txt)
+	$(call grade_stage_sdc,$(1),$$(@D)/4_cts.sdc,global_route)
 	$$(call grade_orfs,$(1),global_route,$(3)) do-5_1_grt
 
 $(BUILD)/$(1)/route/5_route.odb: $(BUILD)/$(1)/stamps/route.sha
 	rm -rf $$(@D) && mkdir -p $$(@D)
 	cp $(BUILD)/$(1)/global_route/5_1_grt.odb $(BUILD)/$(1)/global_route/5_1_grt.sdc $$(@D)/
 	$(call carry,global_route,$$(@D),bit_slices.txt scan_chains.txt)
+	$(call grade_stage_sdc,$(1),$$(@D)/5_1_grt.sdc,route)
 	$$(call grade_orfs,$(1),route,$(3)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(BUILD)/$(1)/final/$(3).gds: $(BUILD)/$(1)/stamps/final.sha
 	rm -rf $$(@D) && mkdir -p $$(@D)
 	cp $(BUILD)/$(1)/route/5_route.odb $(BUILD)/$(1)/route/5_route.sdc $$(@D)/
 	$(call carry,route,$$(@D),bit_slices.txt scan_chains.txt)
+	$(call grade_stage_sdc,$(1),$$(@D)/5_route.sdc,final)
 	$$(call grade_orfs,$(1),final,$(3)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cd $$(@D) && cp 6_final.def $(3).def && cp 6_final.v $(3).v && cp 6_final.spef $(3).spef
 	$(PYTHON) flow/common/stable_gds.py $$(@D)/6_final.gds $$@
@@ -129,7 +137,7 @@ $(foreach level,$(GRADE_LEVELS),$(eval $(call grade_rules,$(level),,$(call grade
 # The grade tile's views, each in a session of its own, from its constraints without the inputs'
 # driving cell
 define grade_view_rules
-grade_view_session_$(1) = DATABASE=$(abspath $(BUILD)/$(1)/final/6_final.odb) SPEF=$(abspath $(BUILD)/$(1)/final/6_final.spef) \
+grade_view_session_$(1) = SIGNOFF_CORNER=$$(4) DATABASE=$(abspath $(BUILD)/$(1)/final/6_final.odb) SPEF=$(abspath $(BUILD)/$(1)/final/6_final.spef) \
   VIEW_SDC=$(abspath $(BUILD)/$(1)/views/views.sdc) VIEW=$$(1) VIEW_FILE=$(abspath $(BUILD)/$(1)/views)/$$(2) LIB_FILES='$$(3)' \
   $(LAYPNR) -exit -no_init $(abspath flow/common/views.tcl) > $(BUILD)/$(1)/views/$$(basename $$(2)).log 2>&1 \
   || { tail $(BUILD)/$(1)/views/$$(basename $$(2)).log; exit 1; }
@@ -137,10 +145,10 @@ grade_view_session_$(1) = DATABASE=$(abspath $(BUILD)/$(1)/final/6_final.odb) SP
 $(call grade_view_files,$(1)) &: $(BUILD)/$(1)/stamps/views.sha
 	rm -rf $(BUILD)/$(1)/views && mkdir -p $(BUILD)/$(1)/views
 	grep -v '^ *set_driving_cell' constraints/$(1)/flow.sdc > $(BUILD)/$(1)/views/views.sdc
-	$$(call grade_view_session_$(1),abstract,nfp_tile.lef,$(SLOW_LIBS))
-	$$(call grade_view_session_$(1),timing,nfp_tile_ss.lib,$(SLOW_LIBS))
-	$$(call grade_view_session_$(1),timing,nfp_tile_tt.lib,$(TYPICAL_LIBS))
-	$$(call grade_view_session_$(1),timing,nfp_tile_ff.lib,$(FAST_LIBS))
+	$$(call grade_view_session_$(1),abstract,nfp_tile.lef,$(SLOW_LIBS),SS)
+	$$(call grade_view_session_$(1),timing,nfp_tile_ss.lib,$(SLOW_LIBS),SS)
+	$$(call grade_view_session_$(1),timing,nfp_tile_tt.lib,$(TYPICAL_LIBS),TT)
+	$$(call grade_view_session_$(1),timing,nfp_tile_ff.lib,$(FAST_LIBS),FF)
 endef
 $(foreach level,$(filter nfp_tile_%,$(GRADE_LEVELS)),$(eval $(call grade_view_rules,$(level))))
 
