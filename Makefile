@@ -165,7 +165,7 @@ include tools/flow.mk
 # no ECO. Nothing here changes an input of the 1.0 GHz stages.
 GRADES := 1100
 GRADE_LEVELS := $(foreach grade,$(GRADES),nfp_tile_$(grade) nfp_top_$(grade))
-grade_hooks = flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) constraints/$(1)/flow.sdc tools/grade.mk
+grade_hooks = flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) constraints/$(1)/flow.sdc tools/grade.mk tools/hold_missed_only.tcl
 
 # synthesis script and don't-use lists of each grade level, and of a stage where it differs
 GRADE_SYNTH_SCRIPT_nfp_tile_1100 := tools/synth.tcl
@@ -177,6 +177,16 @@ GRADE_DONT_USE_nfp_top_1100 := $(FLOW_DONT_USE_nfp_top)
 $(foreach stage,cts global_route route final,\
   $(eval GRADE_DONT_USE_nfp_top_1100_$(stage) := $(filter-out *_ASAP7_75t_SL,$(FLOW_DONT_USE_nfp_top))))
 grade_dont_use = $(or $(GRADE_DONT_USE_$(1)_$(2)),$(GRADE_DONT_USE_$(1)))
+# The grade tile times SS, TT and FF in modes of their own from the tree on (specification, Speed
+# grades, Tile hold recovery): those stages read the slow libraries alone and make the modes. Its
+# later stages start from constraints that name no reference register, since the file that a stage
+# writes names the one of its first mode, and OpenSTA must not delete an input delay that names one.
+$(foreach stage,cts global_route route final,$(eval GRADE_ORFS_VARS_nfp_tile_1100_$(stage) := CORNERS=))
+GRADE_SOURCED_SDC_nfp_tile_1100 := global_route route final
+# The grade top's repair at the tree leaves m_axis_tready's hold to the repair on the global routes,
+# by an exception that only its tree stage reads (constraints/nfp_top_1100/flow.sdc); global routing
+# starts from the constraints without it.
+GRADE_SOURCED_SDC_nfp_top_1100 := global_route
 
 # stamps of a grade level $(1) of design $(2), stage by stage as the 1.0 GHz level's
 define grade_stamps

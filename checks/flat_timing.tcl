@@ -86,11 +86,12 @@ foreach prefix {jb_ cand_ drain_} {
 
 # Input minimums as the hubs deliver them: the earliest data arrival at each tile input pin less
 # the early clock arrival at the tile's reference register, the pin that the tile's budgets count
-# from (TILE_SDC, the tile's constraints as its flow wrote them). The least over the sixteen tiles
-# of each group is printed beside the tile's minimum budget. It is a figure, not a verdict: the
-# top repairs hold against the tile's timing view, so what it delivers follows that view, and the
-# hold slacks above are what must not be negative.
-if {$mode eq "func"} {
+# from (TILE_SDC, the tile's constraints as its flow wrote them for this corner). The least over the
+# sixteen tiles of each group is printed beside the tile's minimum budget. Where BUDGET_VERDICT is 1
+# (the 1.1 GHz grade, whose budgets differ by corner), a group delivered below its budget fails;
+# otherwise the figure is no verdict, and the hold slacks above are what must not be negative.
+set budget_verdict [expr {[info exists ::env(BUDGET_VERDICT)] && $::env(BUDGET_VERDICT) eq "1"}]
+if {$mode eq "func" || $budget_verdict} {
   if {[catch {open [need TILE_SDC]} sdc_file]} {
     puts "FAIL setup: $sdc_file"
     exit 1
@@ -132,6 +133,9 @@ if {$mode eq "func"} {
     if {$budget eq "" || $least eq ""} {
       puts "FAIL input minimum $group: budget '$budget' in $::env(TILE_SDC), delivered minimum '$least'"
       incr failures
+    } elseif {$budget_verdict} {
+      verdict "flat $mode $corner $group delivered input minimum" $least ">= tile budget $budget ps, at $where" \
+        [expr {$least >= $budget}]
     } else {
       puts [format "INFO flat %s %s %s delivered input minimum: %.1f ps, tile budget %s ps, at %s" \
         $mode $corner $group $least $budget $where]

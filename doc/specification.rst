@@ -661,9 +661,9 @@ What the grades share
 
 Both grades have the same ports, the tile master's outline (58.752 x 116.640 um) and pins, the top's
 outline, pins, tile and SRAM places, the bit slices, the spare-cell plan, the scan plan, the power
-grids of the tile and of the top's tiles and SRAMs, and the tile port budgets, with one minimum
-changed as given below. The grade's floorplan takes the outline as numbers, and every pin of both
-levels is copied from the 1.0 GHz grade's routed DEF and fixed there (``flow/common/pins_from_def.tcl``),
+grids of the tile and of the top's tiles and SRAMs, and the tile port budgets' maximums; the
+grade's input minimums are its own, as given below. The grade's floorplan takes the outline as
+numbers, and every pin of both levels is copied from the 1.0 GHz grade's routed DEF and fixed there (``flow/common/pins_from_def.tcl``),
 because the pin script places the pins by the netlist, and the grade's netlist is a new one. The
 sign-off command's ``frozen`` check compares the grade's pins, pin order and outline with the 1.0 GHz
 grade's, and our own check compares the tiles' and SRAMs' places.
@@ -684,14 +684,20 @@ SLVT in layout repair   none at either level                      none in the ti
                                                                   from the tree on
 SLVT expected, routed   tile 3%, top 0%                           tile 8%, top 3% (stream ports and the
                                                                   drain's enables)
-Setup and hold margins  tile 20 ps setup; hold 6 ps at FF at      the same
-                        both levels
+Setup and hold margins  tile 20 ps setup; hold 6 ps at FF at      the same, but the tile's hold 8 ps at
+                        both levels                               every corner (below)
 Clock tree              skew 25 ps, slew 60 ps, BUFx12f, BUFx8    the same targets and buffers, no
                         and BUFx4f, double spacing on root nets   double-spacing rule
 Top grid                four cut rows in every M5-to-M8 stack     two in the top grid's own stacks
 Drain output stage      placed freely                             fenced in the east end zone, its gates
-                                                                  a buffer later
-``rst_core_n`` minimum  30 ps                                     24 ps
+                                                                  a buffer later, ``m_axis_tready``'s
+                                                                  hold repaired from global routing on
+Top global routing      the platform's 25% reserve on each layer  22% on M4 and M6; input ports' buffers
+                                                                  put back after the repairs
+Tile input minimums     one figure for every corner, at FF        one for each corner, SS, TT and FF
+                        (Tile port budgets)                       (Tile hold recovery)
+Tile hold repair        slow and fast in one set of constraints;  SS, TT and FF, each in its own mode;
+                        6 ps, with slack kept in hand             8 ps, only ends that miss it
 ======================= ========================================= =========================================
 
 How the grade closes
@@ -721,20 +727,101 @@ registers, and the input's budget counts from the mean:
 From the tree on, the top's repair may take SLVT logic cells. Registers and clock gates stay LVT in
 both grades.
 
-The tile's input hold buffers
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Tile hold recovery
+~~~~~~~~~~~~~~~~~~
 
-The tile has a hold buffer on almost every input bit, in both grades (185 on 138 of the grade's 143
-bits). The input minimums are FF figures, but one SDC holds them at every corner. At SS the 5%
-derates over about 230 ps of tree put a capturing register's late edge 44 ps after the reference
-register's early one, so with 10 ps of uncertainty and the hold time the ``jb_`` bits need about
-60 ps and have about 58. At FF they have 9 ps to spare. The tree is not at fault, since it clocks the
-capturing registers at the mean arrival, and the budgets cannot differ by corner in one SDC. A trial
-clocked the 125 input registers one tree level early, 13 to 18 ps ahead of the mean at SS, and kept
-the inputs that then met the hold margin from later repair. That left 50 input hold buffers on 22
-bits and cost the tile 3 ps of setup (run r18). The top rebuilt on that tile lost its margin on
-``m_axis_tready``, whose paths move by 25 ps from one placement to the next, and its flat hold at SS
-fell to 0.0 ps, so the release build does not carry the trial.
+Up to release 1.3.1 the grade's tile had a hold buffer on almost every input bit (185 on 138 of its
+143 bits, 736 hold buffers in all). The input minimums were FF figures, but one SDC held them at every
+corner. At SS the 5% derates over about 230 ps of tree put a capturing register's late edge 44 ps
+after the reference register's early one, so with 10 ps of uncertainty and the hold time the ``jb_``
+bits needed about 60 ps and had about 58; at FF they had 9 ps to spare. A trial that clocked the
+input registers one tree level early (run r18) left 50 input buffers and was not carried. From
+release 1.4 the grade tile's minimums are budgets of each corner, and its flow repairs each corner
+against its own.
+
+Budgets by corner. Each hub input class gets a minimum at SS, TT and FF: the earliest arrival that
+the grade top's hubs deliver to that class in flat timing at that corner (release 1.3.1, run r20),
+less a margin. The margin is the 6 ps by which flat timing read hold inside the tile worse than the
+tile alone at FF (Tile port budgets), scaled as the arrivals scale: the ``jb_`` arrival at SS is
+2.1 times that at FF and at TT 1.4 times, so the margin is 12 ps at SS and 9 ps at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Delivered SS, TT, FF (run r20)
+     - Minimum SS
+     - Minimum TT
+     - Minimum FF
+   * - ``jb_``
+     - 99.3, 67.1, 47.6 ps
+     - 87 ps
+     - 58 ps
+     - 41 ps
+   * - ``drain_addr``
+     - 112.3, 81.6, 59.9 ps
+     - 100 ps
+     - 72 ps
+     - 53 ps
+   * - ``rst_core_n``
+     - 99.1, 69.7, 51.2 ps
+     - 87 ps
+     - 60 ps
+     - 45 ps
+   * - ``clk_en``
+     - 97.7, 64.8, 44.4 ps
+     - 85 ps
+     - 55 ps
+     - 38 ps
+
+The grade tile's constraints (``constraints/nfp_tile_1100``) take the corner from sign-off's
+session, ``SIGNOFF_CORNER``, and fail without it. The shift mode holds the same minimums, since the
+scan flops' D inputs keep their hold arcs there. The tile's sign-off configuration holds one
+figure for each port in every mode and corner, against which the constraints' minimum may be no
+larger, so its entries hold the SS minimums, the largest; the flat check of the top holds each
+corner's delivered minimum to that corner's own figure (``make check-flat-1100``), and
+``make check-flat-planted-1100`` shows it failing on a ``jb_`` minimum raised to 90 ps at FF.
+
+Repair by corner. OpenSTA's ``set_input_delay`` takes no corner, so one session that loads the slow
+and fast libraries with one set of constraints judges both corners against one figure. From the tree
+on, each stage of the grade tile reads the slow libraries alone and then makes a mode of the
+constraints for each corner, with a scene of that corner's libraries (``flow/nfp_tile_1100/
+corner_modes.tcl``): SS, TT and FF, so the typical corner joins the flow. Repair at the tree and on
+the global routes then judges each corner against its own minimums. The stage that follows starts
+from a constraints file that only sources the level's constraints, since the file that a stage
+writes names the reference register of one mode. The final stage writes each mode's constraints
+beside its own (``6_final_SS.sdc`` and so on), which the flat check reads.
+
+The reference register. Sign-off reads each corner in a session of its own, where the constraints
+helper picks the register nearest that corner's mean clock arrival. With three corners in one
+session it would rank the registers over all three, so the flow picks the register for each corner
+alone, by the helper's rule, and hands it to the constraints. The helper's two forms (in the layout
+tool and in sign-off's timer) measure the arrivals differently, and the flow picks before
+extraction, so the pins differ: in run r21 the two picks' arrivals were 1.1 ps apart at SS, 1.3 ps
+at TT and 0.8 ps at FF.
+
+Hold margin. The tile's hold repair pads ends that already meet the hold margin, to keep slack in
+hand. On the first trial's global routes that put 258 hold buffers on the ends of 9 that missed, 37
+of them on input bits with 8 ps or more at every corner (run r21). The grade tile's repairs pad only
+the ends that miss the margin, and the margin is 8 ps: the 1.0 GHz grade's 6 ps plus the 2 ps by
+which the extracted layout read below the global routes' estimate in the trial with that repair.
+
+Result (run r21, trials judged at global route and on the routed tile): no hold buffer on any
+functional input bit; the 48 buffers on inputs that remain sit on the 16 ``scan_in`` bits, which
+the shift mode's budget of 0 ps calls for. Hold buffers in the tile fell from 736 to 402, of which
+395 are on scan paths between leaves of the tree. Those are called for by the 5% derates on the
+leaves' own branches at SS and by the hold margin, not by the budgets.
+
+At the top, ``m_axis_tready`` into the drain's gated captures was padded by the repair at the tree
+on estimated clock wires: 160 hold cells on its 137 hold paths in release 1.3.1, with 20.7 ps of them
+on the worst path at SS where the extracted path needed none there. The grade top's tree stage now
+leaves that input's hold to the repair on the global routes, by an exception that only its tree
+stage reads (``constraints/nfp_top_1100/flow.sdc``); the global routes start from constraints
+without it. Two more changes came with the top built on the new tile: its global routing keeps 22%
+of the M4 and M6 tracks for the detailed router in place of 25%, since the first trials left four
+edges one track over the reserve with tracks free; and after the repairs on the global routes every
+input port that meets logic gets its buffer back (two ports, ``s_axis_tdata[114]`` and ``[115]``, in
+the trials), since the setup repairs had taken those buffers out.
 
 Carried changes
 ~~~~~~~~~~~~~~~
@@ -747,9 +834,10 @@ The grade also takes the changes that release 1.2 left to the next base (run r17
 * The top grid's own M5-to-M8 stacks take two cut rows, not four, so their M6 landing is 0.17 um
   tall and leaves most of the M6 tracks of a global-route cell free. The tiles' and SRAMs' stacks
   keep four rows.
-* ``rst_core_n`` into the tile takes ``clk_en``'s minimum of 24 ps. Both leave the hub from a
-  register on an ungated leaf through one inverter, and the 30 ps taken from run r10 depended on
-  that build's lead of the hub leaf over the tile's reference register.
+* ``rst_core_n`` into the tile took ``clk_en``'s minimum of 24 ps in release 1.3. Both leave the
+  hub from a register on an ungated leaf through one inverter, and the 30 ps taken from run r10
+  depended on that build's lead of the hub leaf over the tile's reference register. Release 1.4
+  gives every class a minimum of each corner (Tile hold recovery).
 * At 909 ps the two clocks share no period, so the flow's constraints leave the setup of
   ``scan_en`` to sign-off's shift mode. Otherwise the flow saw 1 ps between the nearest edges of
   ``clk_core`` and ``clk_reg`` and buffered the enable for nothing. The crossings' bounds of one

@@ -27,30 +27,34 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in scan flops after the floorplan and stitches the chains after placement"
 
-# port budgets of the 1.0 GHz grade (specification, Tile port budgets), with the reset's minimum of
-# the grade (specification, Speed grades)
+# port budgets of the 1.0 GHz grade (specification, Tile port budgets), with the grade's input
+# minimums (specification, Speed grades, Tile hold recovery). The constraints give each corner its
+# own minimum, the earliest arrival that the grade top's hubs deliver there less a margin, and an
+# entry holds one figure for every mode and corner, against which the constraints' minimum may be no
+# larger. So each entry holds the largest corner's minimum, SS's; the flat check of the top
+# (make check-flat-1100) holds each corner's delivered minimum to that corner's own figure.
 [[timing.port]]
 name = "clk_core"
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = "clk_en"
-input_ns = [0.024, 0.400]
+input_ns = [0.085, 0.400]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = "jb_*"
-input_ns = [0.034, 0.200]
+input_ns = [0.087, 0.200]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = "drain_addr"
-input_ns = [0.035, 0.200]
+input_ns = [0.100, 0.200]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = "rst_core_n"
-input_ns = [0.024, 0.200]
+input_ns = [0.087, 0.200]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]

@@ -27,20 +27,28 @@ set outside [at_mean_arrival clk_core]
 # broadcast bus, drain select and reset copy from the hub
 set hub_inputs [get_ports {jb_* drain_addr* rst_core_n}]
 set_input_delay {*}$outside -max 200 $hub_inputs
-# Minimums: the earliest arrival that the hubs deliver in the top's flat timing at FF, less 6 ps
-# (specification, Port budgets; run r09). rst_core_n leaves its hub as clk_en does, from a register on
-# an ungated hub leaf through one inverter, and takes clk_en's minimum of 24 ps: the 30 ps taken from
-# run r10 depended on that build's lead of the hub leaf over the tile's reference register
-# (specification, Speed grades).
-set_input_delay {*}$outside -min 34 [get_ports jb_*]
-set_input_delay {*}$outside -min 35 [get_ports drain_addr*]
-set_input_delay {*}$outside -min 24 [get_ports rst_core_n]
+# Minimums of each corner: the earliest arrival that the grade top's hubs deliver to the class in
+# flat timing at that corner (run r20), less the 6 ps by which flat timing reads hold in the tile
+# worse than the tile alone at FF, scaled to 9 ps at TT and 12 ps at SS as the arrivals scale
+# (specification, Speed grades, Tile hold recovery). The corner is sign-off's session's; the flow
+# sets it for each of its modes.
+if {![info exists ::env(SIGNOFF_CORNER)]} {
+  error "the grade tile's input minimums need SIGNOFF_CORNER (SS, TT or FF)"
+}
+set minimums [dict get {
+  SS {jb 87 drain_addr 100 rst_core_n 87 clk_en 85}
+  TT {jb 58 drain_addr 72 rst_core_n 60 clk_en 55}
+  FF {jb 41 drain_addr 53 rst_core_n 45 clk_en 38}
+} $::env(SIGNOFF_CORNER)]
+set_input_delay {*}$outside -min [dict get $minimums jb] [get_ports jb_*]
+set_input_delay {*}$outside -min [dict get $minimums drain_addr] [get_ports drain_addr*]
+set_input_delay {*}$outside -min [dict get $minimums rst_core_n] [get_ports rst_core_n]
 
 # root clock gate enable
 # The root gate is clocked at the tile's clock pin, ahead of the registers by the tile's insertion
 # delay, so this budget leaves that time and the gate's setup to the tile.
 set_input_delay {*}$outside -max 400 [get_ports clk_en]
-set_input_delay {*}$outside -min 24 [get_ports clk_en]
+set_input_delay {*}$outside -min [dict get $minimums clk_en] [get_ports clk_en]
 
 # candidates and drain words to the hub
 set hub_outputs [get_ports {cand_* drain_data*}]

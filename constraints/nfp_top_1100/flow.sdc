@@ -50,6 +50,16 @@ set_input_delay {*}$core_outside -min 0 [get_ports m_axis_tready]
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
   set_input_delay {*}$core_outside -max 590 [get_ports m_axis_tready]
 }
+# At the tree the clock wires are estimates from the placement, and on them the repair padded
+# m_axis_tready's paths into the drain's gated captures by up to 82 ps at SS where the routed tree
+# needs about 10 ps (run r18; specification, Speed grades). The grade's step after the tree
+# (flow/nfp_top_1100/post_cts.tcl) sets HOLD_AFTER_TREE_SKIPS_TREADY, and the repair at the tree then
+# leaves their hold to the repair on the global routes, which starts from constraints without this
+# line. It is no exception of the design: those paths' hold is repaired after global and detailed
+# routing, and sign-off's modes, which never read this file, time it.
+if {[info exists ::env(HOLD_AFTER_TREE_SKIPS_TREADY)] && $::env(HOLD_AFTER_TREE_SKIPS_TREADY)} {
+  set_false_path -hold -from [get_ports m_axis_tready]
+}
 
 # register port
 # The register reset is registered at the port like the requests, so it takes their budget.

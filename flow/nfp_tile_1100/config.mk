@@ -16,3 +16,24 @@ export FOOTPRINT_TCL = $(COMMON_DIR)/pins_from_def.tcl
 # the route ended one M4 track over at the tile's north end (specification, Speed grades).
 export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
   -root_buf BUFx12f_ASAP7_75t_L $(CTS_LIMITS) -apply_ndr none
+
+# Input minimums by corner (specification, Speed grades, Tile hold recovery). From the tree on, each
+# stage reads the slow libraries alone (tools/grade.mk gives those stages an empty CORNERS) and
+# times SS, TT and FF in one mode of the constraints each (corner_modes.tcl), so that repair judges
+# every corner against its own minimums. The constraints take the corner from SIGNOFF_CORNER, as in
+# sign-off; SS until the modes are made.
+export GRADE_DIR
+export SIGNOFF_CORNER = SS
+export CORNER_LIBS_SS = $(WC_NLDM_LIB_FILES)
+export CORNER_LIBS_TT = $(TC_NLDM_LIB_FILES)
+export CORNER_LIBS_FF = $(BC_NLDM_LIB_FILES)
+export POST_CTS_TCL = $(GRADE_DIR)/post_cts.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(GRADE_DIR)/global_route_settings.tcl
+export POST_DETAIL_ROUTE_TCL = $(GRADE_DIR)/detail_route_reports.tcl
+export PRE_FINAL_REPORT_TCL = $(GRADE_DIR)/final_modes.tcl
+export POST_FINAL_REPORT_TCL = $(GRADE_DIR)/final_reports.tcl
+
+# Hold is repaired to 8 ps at every corner, and only where an end misses that (tools/
+# hold_missed_only.tcl): the 1.0 GHz grade's 6 ps plus the 2 ps that the extracted layout read
+# below the global routes' estimate in the first trial with that repair (run r21).
+export HOLD_SLACK_MARGIN = 8

@@ -20,5 +20,12 @@ export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_
 # after the tree, the drain's output gates a buffer later, then the 1.0 GHz grade's steps
 export POST_CTS_TCL = $(GRADE_DIR)/post_cts.tcl
 
+# global routing with a smaller reserve on M4 and M6
+export PRE_GLOBAL_ROUTE_TCL = $(GRADE_DIR)/global_route_settings.tcl
+
+# after the repairs on the global routes, the input ports' buffers put back where a repair took
+# them out
+export POST_GLOBAL_ROUTE_TCL = $(GRADE_DIR)/global_route_reports.tcl
+
 # placement: the drain's output stage fenced into the east end zone
 export PRE_GLOBAL_PLACE_TCL = $(GRADE_DIR)/place_settings.tcl

@@ -30,4 +30,9 @@ dict for {net pins} $nets {
 }
 detailed_placement
 
+# The repair at the tree leaves m_axis_tready's hold to the repair on the global routes
+# (constraints/nfp_top_1100/flow.sdc); global routing starts from constraints without that
+# exception (tools/grade.mk, GRADE_SOURCED_SDC).
+set ::env(HOLD_AFTER_TREE_SKIPS_TREADY) 1
 source $::env(LEVEL_DIR)/post_cts.tcl
+set ::env(HOLD_AFTER_TREE_SKIPS_TREADY) 0
