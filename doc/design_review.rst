@@ -7,7 +7,8 @@ corners, the clock and power plans, and the design's own hazards. Only faults th
 with a failing case were kept. Each is listed with its severity, the fix now in the specification
 or the reason for none, and the test or run that covers it. S1 and S2 come from a second review of
 the reset and crossing behaviour, and R12 to R14 from the review of the 1.1 GHz speed grade's plan. R15 is
-a fault of the testbench that sign-off's gate-level runs of that grade found.
+a fault of the testbench that sign-off's gate-level runs of that grade found. R16 to R20 come from
+the review of the plan to recover the grade tile's hold buffers (release 1.4).
 
 A high severity means that a requirement fails or that the design cannot be built as planned. A
 medium severity means that a requirement is at risk or that a redesign is likely. The results in
@@ -208,3 +209,57 @@ the last column are from the first full pass through layout and sign-off (runs r
      - Gatesim of both grades with the new bench, the sweep of 40 seeds from all ones at both
        periods (``make bench-arm-sweep``) and three reset faults planted in copies of the RTL
        (``make bench-faults``), all in run r20.
+   * - R16
+     - The tile's sign-off entries hold ``jb_`` at input_ns [0.034, 0.200], and likewise the other
+       hub inputs, in every mode and corner, and the constraints' minimum may be no larger than the
+       first figure. An SS minimum above 34 ps, which is what removes the buffers, fails the sdc
+       check in the slow sessions, and in shift mode too, since the scan flop's D keeps its hold arc.
+     - high
+     - The grade tile's entries hold the largest corner's minimum, SS's, with a written reason
+       (``signoff/nfp_tile_1100.toml``); the flat check holds each corner's delivered minimum to
+       that corner's own budget (Specification, Speed grades, Tile hold recovery).
+     - The grade tile's sdc check in every mode and corner, and the flat check's verdicts by
+       corner, in the release build (run r22); the flat check failing on a raised budget
+       (``make check-flat-planted-1100``).
+   * - R17
+     - The tile flow timed slow and fast in one session and read the constraints once after the
+       tree: ``set_input_delay`` takes no corner, so with the FF figure SS is buffered as before,
+       and with the SS figure FF is under-repaired. The final constraints, which the flat check
+       reads, also hold one figure, and the constraints helper may pick another reference register
+       over two corners than over one.
+     - high
+     - From the tree on, each corner is a mode of the constraints with a scene of its own
+       libraries, so repair judges each corner against its own minimums; the final stage writes
+       each mode's constraints for the flat check; the flow picks the reference register of each
+       corner alone. The helper's two forms still pick different registers, whose arrivals lie
+       within 1.4 ps of each other (run r21).
+     - Sign-off's hold at each corner on the grade tile, and the input hold buffers counted after
+       each repair (runs r21 and r22).
+   * - R18
+     - Sign-off times hold at TT, while the tile flow loaded slow and fast only and the flat check
+       ran SS and FF. With the SS buffers gone, TT hold on the inputs is first seen in sign-off's
+       typical session.
+     - medium
+     - The typical corner joins the grade tile's flow (its own mode), the flat check and the budget
+       table.
+     - Flat timing of the grade at TT, and sign-off's typical sessions (run r22).
+   * - R19
+     - ``m_axis_tready`` into the drain's gated captures of the 1.1 GHz top: rebuilt on run r18's
+       changed tile, the top gave flow setup +4.7 ps and flat hold 0.0 ps at SS, and the repair at
+       the tree had padded the path by 82 ps at SS where the routed tree needs about 10 ps.
+     - medium
+     - The repair at the tree leaves that input's hold to the repair on the global routes, by an
+       exception that only the tree stage reads. On the trials' tops two more faults showed and
+       were fixed: four global-route edges one track over the reserve (M4 and M6 keep 22%), and
+       two input ports whose buffers the setup repairs took out (the buffers are put back after the
+       repairs on the global routes).
+     - ``make tready-padding-nfp_top_1100``: the hold cells on the input's paths fell from 160 to
+       14, none on the worst path at SS; the path's setup at SS and hold at FF in sign-off (run r22).
+   * - R20
+     - Rebuilding ``nfp_top``'s base on a new tile gives revision 2 new lower layers, the top's
+       frozen check compares with that rebuilt base and cannot see it, and sums taken from the same
+       build make the reference check compare the build with itself.
+     - high
+     - The change is made in the 1.1 GHz grade's files only; the 1.0 GHz grade keeps release 1.2's
+       masks and sums.
+     - ``make check-reference`` in the release build (run r22).

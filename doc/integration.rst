@@ -231,6 +231,12 @@ Spare cells                 285 at the top, 266 a tile; four top    285 at the t
                             spares used by the ECO
 =========================== ======================================= =======================================
 
+The 1.1 GHz grade's tile constraints (``nfp_tile_func.sdc`` and ``nfp_tile_shift.sdc`` in
+``build/handoff_1100``) give the tile's inputs a minimum delay of each corner, so they need the
+corner in the environment variable ``SIGNOFF_CORNER`` (``SS``, ``TT`` or ``FF``) and stop without
+it. They matter only to a tool that times the tile alone; the top's constraints are the same at
+every corner.
+
 The two grades' netlists, GDS and SPEF differ in every cell, since the 1.1 GHz grade is synthesized
 and laid out at its own clock. Their Liberty views have the same pins and different arcs. The shift
 mode and the register port are the same in both. Power rises with the clock. The power and IR
