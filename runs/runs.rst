@@ -42,6 +42,12 @@ r20   nfp_tile      sign-off, PASS    0 (+35.0) 0         +7.5      1          0
 r20   nfp_top       ECO, sign-off     0 (+45.0) 0         +10.4     3          0     32,133
 r20   nfp_tile_1100 sign-off, PASS    0 (+24.5) 0         +8.2      0          0     28,392
 r20   nfp_top_1100  sign-off, OPEN    0 (+25.9) 0         +9.4      0          0     30,916
+r21   nfp_tile_1100 routed, GDS       0 (+19.1) 0         +7.4      1          0     28,043 (64.7%)
+r21   nfp_top_1100  routed, GDS       0 (+19.7) 0         +8.3      0          0     30,684
+r22   nfp_tile      sign-off, PASS    0 (+35.0) 0         +7.5      1          0     28,013
+r22   nfp_top       ECO, sign-off     0 (+45.0) 0         +10.4     3          0     32,133
+r22   nfp_tile_1100 sign-off, PASS    0 (+22.9) 0         +6.7      1          0     28,043
+r22   nfp_top_1100  sign-off, OPEN    0 (+26.9) 0         +5.5      0          0     30,684
 ===== ============= ================= ========= ========= ========= ========== ===== ==================
 
 A positive figure in brackets is the worst slack where no path fails.
@@ -54,7 +60,10 @@ of r15, whose overflow it keeps. Row r17 gives sign-off's partial runs on the tr
 build, which release 1.2 does not carry. Rows r18 are the flow's final reports of the last trial of each
 1.1 GHz level, which the clean build of r19 repeated byte for byte, and rows r19 are sign-off's
 figures of that build; its 1.0 GHz levels are release 1.2's, byte for byte. Rows r20 are the clean build
-of release 1.3.1, whose layouts are r19's byte for byte; only the testbench changed.
+of release 1.3.1, whose layouts are r19's byte for byte; only the testbench changed. Rows r21 are the
+flow's final reports of the trials that release 1.4 carries (tile trial d, top trial m), which the
+clean build of r22 repeated; rows r22 are sign-off's figures of that build, whose 1.0 GHz levels are
+release 1.2's, byte for byte.
 
 RTL freeze
 ----------

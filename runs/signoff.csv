@@ -31,18 +31,18 @@ nfp_tile_1100,bench_hold_cycles,0
 nfp_tile_1100,bench_idle_end_ns,9914
 nfp_tile_1100,bench_idle_start_ns,7912
 nfp_tile_1100,bench_sweep_pairs_per_kcycle,5333
-nfp_tile_1100,cell_area_um2,4219.82
+nfp_tile_1100,cell_area_um2,4194.33
 nfp_tile_1100,core_area_um2,6478.65
 nfp_tile_1100,die_area_um2,6852.83
 nfp_tile_1100,excepted_endpoints,0
 nfp_tile_1100,exceptions,2
-nfp_tile_1100,hold_slack_ns,0.008207
+nfp_tile_1100,hold_slack_ns,0.006682
 nfp_tile_1100,period_ns,0.909
-nfp_tile_1100,power_mw,7.82306
-nfp_tile_1100,setup_slack_ns,0.0245
+nfp_tile_1100,power_mw,7.81512
+nfp_tile_1100,setup_slack_ns,0.022945
 nfp_tile_1100,synth_cells,25445
 nfp_tile_1100,timed_endpoints,16628
-nfp_tile_1100,wire_length_um,123205
+nfp_tile_1100,wire_length_um,123040
 nfp_top,bench_allneighbors_hold_cycles,0
 nfp_top,bench_allneighbors_pairs_per_kcycle,5333
 nfp_top,bench_busy_end_ns,6799
@@ -76,16 +76,16 @@ nfp_top_1100,bench_hold_cycles,0
 nfp_top_1100,bench_idle_end_ns,9914
 nfp_top_1100,bench_idle_start_ns,7912
 nfp_top_1100,bench_sweep_pairs_per_kcycle,5333
-nfp_top_1100,cell_area_um2,5743.65
+nfp_top_1100,cell_area_um2,5717.36
 nfp_top_1100,core_area_um2,188154
 nfp_top_1100,die_area_um2,190147
 nfp_top_1100,excepted_endpoints,292
 nfp_top_1100,exceptions,18
-nfp_top_1100,hold_slack_ns,0.009406
+nfp_top_1100,hold_slack_ns,0.005521
 nfp_top_1100,max_delays_ns,1.909
 nfp_top_1100,period_ns,0.909
-nfp_top_1100,power_mw,153.52
-nfp_top_1100,setup_slack_ns,0.025905
-nfp_top_1100,synth_cells,22047
+nfp_top_1100,power_mw,153.129
+nfp_top_1100,setup_slack_ns,0.026931
+nfp_top_1100,synth_cells,22037
 nfp_top_1100,timed_endpoints,44790
-nfp_top_1100,wire_length_um,573294
+nfp_top_1100,wire_length_um,576212
