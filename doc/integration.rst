@@ -252,5 +252,5 @@ Estimated and open
 * No GDS of the SRAM: its cell in the merged GDS is empty, and the chip team adds the memory's own
   layout.
 * Open: the top's mutant score (25 of 30 caught, limit 26) in both grades, so the macro is not
-  signed off. Both grades' tiles are signed off (release 1.3.1); see the README and
+  signed off. Both grades' tiles are signed off (release 1.4); see the README and
   ``signoff/pending``.

@@ -806,7 +806,8 @@ of them on input bits with 8 ps or more at every corner (run r21). The grade til
 the ends that miss the margin, and the margin is 8 ps: the 1.0 GHz grade's 6 ps plus the 2 ps by
 which the extracted layout read below the global routes' estimate in the trial with that repair.
 
-Result (run r21, trials judged at global route and on the routed tile): no hold buffer on any
+Result (run r21, trials judged at global route and on the routed tile, repeated by the release
+build of run r22): no hold buffer on any
 functional input bit; the 48 buffers on inputs that remain sit on the 16 ``scan_in`` bits, which
 the shift mode's budget of 0 ps calls for. Hold buffers in the tile fell from 736 to 402, of which
 395 are on scan paths between leaves of the tree. Those are called for by the 5% derates on the
