@@ -75,7 +75,6 @@ module nfp_crossing_core (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       acknowledge_toggle <= 1'b0;
-      read_data <= '0;
       cfg_loaded <= 1'b0;
       list_enable <= 1'b1;
       error_clear <= '0;
@@ -91,14 +90,6 @@ module nfp_crossing_core (
       end
       if (serve) begin
         case (request_operation)
-          OPERATION_READ: begin
-            case (request_select)
-              2'd0: read_data <= status;
-              2'd1: read_data <= sweeps;
-              2'd2: read_data <= j_records;
-              default: read_data <= hold_cycles;
-            endcase
-          end
           OPERATION_SNAPSHOT: begin
             list_enable <= request_data[0];
             cfg_loaded <= 1'b1;
@@ -110,6 +101,20 @@ module nfp_crossing_core (
           end
         endcase
       end
+    end
+  end
+
+  // The read data is held across our reset: the register side may be taking it when our reset
+  // begins, since it sees that reset only through its synchronizer. It changes only when a read is
+  // served, so it has no reset.
+  always_ff @(posedge clk) begin
+    if (reset_n && serve && request_operation == OPERATION_READ) begin
+      case (request_select)
+        2'd0: read_data <= status;
+        2'd1: read_data <= sweeps;
+        2'd2: read_data <= j_records;
+        default: read_data <= hold_cycles;
+      endcase
     end
   end
 

@@ -27,7 +27,7 @@ module nfp_regs (
   output logic [1:0]  request_data
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4E46_5002;
+  localparam logic [31:0] ID_VALUE = 32'h4E46_5003;
   localparam logic [1:0] OPERATION_READ = 2'd0;
   localparam logic [1:0] OPERATION_SNAPSHOT = 2'd1;
   localparam logic [1:0] OPERATION_CLEAR = 2'd2;
@@ -172,9 +172,6 @@ module nfp_regs (
       transfer_busy <= 1'b0;
       snapshot_needed <= 1'b1;
       access_pending <= 1'b0;
-      request_operation <= OPERATION_READ;
-      request_select <= '0;
-      request_data <= '0;
     end else begin
       if (transfer_done) begin
         transfer_busy <= 1'b0;
@@ -183,15 +180,10 @@ module nfp_regs (
         request_toggle <= !request_toggle;
         transfer_busy <= 1'b1;
         snapshot_needed <= 1'b0;
-        request_operation <= OPERATION_SNAPSHOT;
-        request_data <= {1'b0, list_enable};
       end else if (start_access) begin
         request_toggle <= !request_toggle;
         transfer_busy <= 1'b1;
         access_pending <= 1'b0;
-        request_operation <= access_operation;
-        request_select <= access_select;
-        request_data <= access_data;
       end
 
       // a CTRL write during a snapshot start asks for one more snapshot with the new value
@@ -200,6 +192,22 @@ module nfp_regs (
       end
       if (new_request && ((select_core && !reg_we) || (select_clear && reg_we))) begin
         access_pending <= 1'b1;
+      end
+    end
+  end
+
+  // The request fields are held across both resets: the compute side may be sampling them for a
+  // request that it serves when our reset begins, since it sees that reset only through its
+  // synchronizer. They change only when a transfer starts, so they have no reset.
+  always_ff @(posedge clk) begin
+    if (reset_n && !core_reset_seen) begin
+      if (start_snapshot) begin
+        request_operation <= OPERATION_SNAPSHOT;
+        request_data <= {1'b0, list_enable};
+      end else if (start_access) begin
+        request_operation <= access_operation;
+        request_select <= access_select;
+        request_data <= access_data;
       end
     end
   end

@@ -15,7 +15,7 @@ module nfp_tb;
   localparam logic [15:0] ADDR_HOLD_CYCLES = 16'h001C;
   localparam logic [15:0] ADDR_ERR_CLEAR = 16'h0020;
 
-  localparam logic [31:0] ID_VALUE = 32'h4E465002;
+  localparam logic [31:0] ID_VALUE = 32'h4E465003;
   localparam logic [31:0] CTRL_RESET = 32'h1;
 
   localparam logic [31:0] STATUS_CFG_LOADED = 32'h001;
