@@ -273,8 +273,7 @@ endef
 $(foreach level,$(filter nfp_top_%,$(GRADE_LEVELS)),$(eval $(call tready_padding_rule,$(level))))
 
 # Own checks of each speed grade (Makefile, Speed grades) on the grade's routed levels, LEVEL_GRADE,
-# with outputs in build/checks_GRADE. They follow the rules above, which stay as release 1.2 has
-# them. The four-state check reads only the RTL, which every grade shares, so check-xprop serves
+# with outputs in build/checks_GRADE. They follow the rules above. The four-state check reads only the RTL, which every grade shares, so check-xprop serves
 # them all. The workload is given each grade's clock period.
 CHECK_PERIOD_NS_1100 := 0.909
 

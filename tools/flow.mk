@@ -47,7 +47,7 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/stamps/synth.sha
 	  DONT_USE_CELLS='$(DONT_USE)' \
 	  LIB_FILES='$(SLOW_LIBS) $(if $(filter nfp_top,$(1)),$(SRAM_LIB) $(abspath $(TILE_VIEWS)/nfp_tile_ss.lib))' \
 	  SYNTH_BLACKBOXES='$(if $(filter nfp_top,$(1)),nfp_tile)' \
-	  VERILOG_FILES='$(abspath $(BASE_RTL))' \
+	  VERILOG_FILES='$(abspath $(RTL))' \
 	  SDC_DIR=/opt/signoff SDC_FILE=$(abspath $(call sdc,$(1))) \
 	  $(GATESYN) --run-record $$(abspath $$(@D))/run.json tools/synth.tcl > $$(@D)/synth.log 2>&1 \
 	  || { tail -20 $$(@D)/synth.log; exit 1; }
@@ -219,47 +219,4 @@ handoff: routed-nfp_top $(TILE_VIEW_FILES)
 	cp flow/nfp_tile/bit_slices.tcl $(HANDOFF)/
 	$(foreach level,$(LEVELS),$(PYTHON) eco/spare_list.py $(FINAL_DIR_$(level))/$(level).def \
 	  $(HANDOFF)/$(level)_spares.txt &&) true
-	cp $(ECO)/patch/patch.tcl $(HANDOFF)/nfp_top_eco_patch.tcl
-	cp $(ECO)/final/reports/eco_layers.txt $(HANDOFF)/nfp_top_eco_layers.txt
 	ls -l $(HANDOFF)
-
-# Metal-only ECO of the top on the base's routed database: synthesis of the current RTL with the
-# base's settings, the patch from the two netlists, the spares rewired and their nets routed, then
-# the stock flow's final steps in a folder of their own
-ECO := $(BUILD)/nfp_top/eco
-eco_layer = $(shell sed -n 's/^export $(1) = //p' flow/nfp_top/config.mk)
-
-$(ECO)/synth/nfp_top.v: $(BUILD)/nfp_top/stamps/eco_synth.sha
-	rm -rf $(@D) && mkdir -p $(@D)
-	DESIGN_NAME=nfp_top RESULTS_DIR=$(abspath $(@D)) NUM_CORES=$(THREADS) \
-	  DONT_USE_CELLS='$(DONT_USE)' \
-	  LIB_FILES='$(SLOW_LIBS) $(SRAM_LIB) $(abspath $(TILE_VIEWS)/nfp_tile_ss.lib)' \
-	  SYNTH_BLACKBOXES=nfp_tile VERILOG_FILES='$(abspath $(RTL))' \
-	  SDC_DIR=/opt/signoff SDC_FILE=$(abspath $(call sdc,nfp_top)) \
-	  $(GATESYN) --run-record $(abspath $(@D))/run.json tools/synth.tcl > $(@D)/synth.log 2>&1 \
-	  || { tail -20 $(@D)/synth.log; exit 1; }
-	grep -E "FLOW-04[0-2]|PROOF-001" $(@D)/synth.log
-
-$(ECO)/patch/patch.tcl: $(BUILD)/nfp_top/stamps/eco_patch.sha
-	rm -rf $(@D) && mkdir -p $(@D)
-	$(PYTHON) eco/derive_patch.py $(BUILD)/nfp_top/final/6_final.v $(ECO)/synth/nfp_top.v \
-	  $(@D)/changed_registers.txt $(BUILD)/nfp_top/final/6_final.def $@ \
-	  $(SLOW_LIBS) $(SRAM_LIB) $(TILE_VIEWS)/nfp_tile_ss.lib > $(@D)/derive_patch.log 2>&1 \
-	  || { cat $(@D)/derive_patch.log; exit 1; }
-	cat $(@D)/derive_patch.log
-
-$(ECO)/final/nfp_top.gds: $(BUILD)/nfp_top/stamps/eco_final.sha
-	rm -rf $(@D) && mkdir -p $(@D)/reports $(@D)/logs
-	cp $(BUILD)/nfp_top/final/5_route.sdc $(BUILD)/nfp_top/final/6_1_fill.sdc $(BUILD)/nfp_top/final/scan_chains.txt $(@D)/
-	BASE_DATABASE=$(abspath $(BUILD)/nfp_top/final/6_final.odb) PATCH=$(abspath $(ECO)/patch/patch.tcl) \
-	  ECO_LAYERS=$(ECO_LAYERS) MIN_ROUTING_LAYER=$(call eco_layer,MIN_ROUTING_LAYER) \
-	  MAX_ROUTING_LAYER=$(call eco_layer,MAX_ROUTING_LAYER) \
-	  MIN_CLK_ROUTING_LAYER=$(call eco_layer,MIN_CLK_ROUTING_LAYER) \
-	  REPORTS_DIR=$(abspath $(@D))/reports ECO_DATABASE=$(abspath $(@D))/6_1_fill.odb TOOL_HOOKS=$(abspath tools) \
-	  $(LAYPNR) -exit -no_init $(abspath eco/eco.tcl) > $(@D)/logs/eco.log 2>&1 \
-	  || { tail -20 $(@D)/logs/eco.log; exit 1; }
-	grep -E "FLW-0943|violations = " $(@D)/logs/eco.log | tail -2
-	$(call orfs,nfp_top,eco/final) do-6_final.sdc do-6_report do-gds
-	cd $(@D) && cp 6_final.def nfp_top.def && cp 6_final.v nfp_top.v && cp 6_final.spef nfp_top.spef
-	$(PYTHON) flow/common/stable_gds.py $(@D)/6_final.gds $@
-	$(PYTHON) eco/layer_diff.py $(BUILD)/nfp_top/final/6_final.def $(@D)/6_final.def $(@D)/reports/eco_layers.txt

@@ -1,9 +1,9 @@
 # Tool invocations of the speed grades (specification, Speed grades). A grade's level LEVEL_GRADE
 # (nfp_tile_1100, nfp_top_1100) builds its design (nfp_tile, nfp_top) into build/LEVEL_GRADE from
 # grade-only files: flow/LEVEL_GRADE/config.mk, which takes the 1.0 GHz level's config and changes
-# what the grade changes, and constraints/LEVEL_GRADE. The 1.0 GHz rules in tools/flow.mk stay as
-# release 1.2 has them, so none of the inputs that its stamps hash changes; these rules follow them
-# stage by stage, with the grade's folders, configuration, constraints and tile.
+# what the grade changes, and constraints/LEVEL_GRADE. These rules follow the 1.0 GHz rules in
+# tools/flow.mk stage by stage, with the grade's folders, configuration, constraints and tile, and
+# change none of the inputs that the 1.0 GHz stamps hash.
 #
 # $(1): grade level, $(2): design, $(3): grade
 
@@ -43,7 +43,7 @@ grade_stage_sdc = $(if $(filter $(3),$(GRADE_SOURCED_SDC_$(1))),echo "source $(a
 
 # $(1): grade level, $(3): design
 define grade_rules
-# synthesis of the current RTL (revision 2) at the grade's clock
+# synthesis of the RTL at the grade's clock
 $(BUILD)/$(1)/synth/$(3).v: $(BUILD)/$(1)/stamps/synth.sha
 	rm -rf $$(@D) && mkdir -p $$(@D)
 	DESIGN_NAME=$(3) RESULTS_DIR=$$(abspath $$(@D)) NUM_CORES=$(THREADS) \
