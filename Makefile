@@ -15,15 +15,6 @@ all: place-nfp_tile place-nfp_top
 PACKAGES := rtl/nfp_pkg.sv rtl/nfp_kernel_pkg.sv
 RTL := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
 
-# The released layout is the base of revision 1, and the ECO makes revision 2 from it in metal. The
-# base is synthesized from the RTL with the revision-1 ID, which is the only line that differs.
-BASE_ID := 32'h4E46_5001
-BASE_RTL := $(patsubst rtl/nfp_regs.sv,$(BUILD)/base_rtl/nfp_regs.sv,$(RTL))
-$(BUILD)/base_rtl/nfp_regs.sv: rtl/nfp_regs.sv
-	mkdir -p $(@D)
-	sed -E "s/(ID_VALUE = )32'h[0-9A-Fa-f_]+;/\1$(BASE_ID);/" $< > $@
-	test "$$(diff $< $@ | grep -c '^[<>]')" = 2
-
 # Constraints: the flow reads flow.sdc of its level, which may source the mode files beside it.
 # Until that exists a temporary file in build/flow stands in.
 sdc = $(or $(wildcard constraints/$(1)/flow.sdc),$(BUILD)/flow/$(1).sdc)
@@ -56,9 +47,9 @@ WEAK_CELLS := *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* AOI
 FLOW_DONT_USE_nfp_tile := $(FLOW_DONT_USE)
 FLOW_DONT_USE_nfp_top := $(subst *xp*_ASAP7*,$(WEAK_CELLS),$(FLOW_DONT_USE))
 
-# routed result of each level; the top's is its ECO's
+# routed result of each level
 FINAL_DIR_nfp_tile = $(BUILD)/nfp_tile/final
-FINAL_DIR_nfp_top = $(BUILD)/nfp_top/eco/final
+FINAL_DIR_nfp_top = $(BUILD)/nfp_top/final
 
 # tile views for the top, from the routed tile: abstract, and timing at each corner
 TILE_VIEWS := $(BUILD)/nfp_tile/views
@@ -97,8 +88,8 @@ $(BUILD)/$(1)/stamps/$(2).sha: FORCE $(3)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) $(2): inputs changed"; fi
 endef
 
-SYNTH_INPUTS_nfp_tile = $(BASE_RTL) $(call sdc_inputs,nfp_tile) tools/synth.tcl
-SYNTH_INPUTS_nfp_top = $(BASE_RTL) $(call sdc_inputs,nfp_top) tools/synth.tcl $(TILE_VIEWS)/nfp_tile_ss.lib $(SRAM_LIB)
+SYNTH_INPUTS_nfp_tile = $(RTL) $(call sdc_inputs,nfp_tile) tools/synth.tcl
+SYNTH_INPUTS_nfp_top = $(RTL) $(call sdc_inputs,nfp_top) tools/synth.tcl $(TILE_VIEWS)/nfp_tile_ss.lib $(SRAM_LIB)
 FLOORPLAN_INPUTS_nfp_tile = $(BUILD)/nfp_tile/synth/nfp_tile.v $(call sdc_inputs,nfp_tile) \
   $(call FLOORPLAN_HOOKS,nfp_tile)
 FLOORPLAN_INPUTS_nfp_top = $(BUILD)/nfp_top/synth/nfp_top.v $(call sdc_inputs,nfp_top) \
@@ -136,21 +127,7 @@ $(foreach level,$(LEVELS),$(eval $(call stamp,$(level),final,\
 $(eval $(call stamp,nfp_tile,views,$(BUILD)/nfp_tile/final/nfp_tile.gds $(call sdc_inputs,nfp_tile) \
   flow/common/views.tcl tools/flow.mk,$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS)))
 
-# ECO stages of the top: the revised synthesis, the patch, and the rewired and routed database.
-# The nets that the ECO routes again stay on M2 and M3.
-ECO_LAYERS := M2-M3
-$(eval $(call stamp,nfp_top,eco_synth,$(RTL) $(call sdc_inputs,nfp_top) tools/synth.tcl $(TILE_VIEWS)/nfp_tile_ss.lib \
-  $(SRAM_LIB) tools/flow.mk,$(DONT_USE) $(SLOW_LIBS)))
-$(eval $(call stamp,nfp_top,eco_patch,$(BUILD)/nfp_top/final/6_final.v $(BUILD)/nfp_top/final/6_final.def \
-  $(BUILD)/nfp_top/eco/synth/nfp_top.v eco/derive_patch.py tools/flow.mk,$(SLOW_LIBS)))
-$(eval $(call stamp,nfp_top,eco_final,$(BUILD)/nfp_top/final/6_final.odb $(BUILD)/nfp_top/final/6_final.def \
-  $(BUILD)/nfp_top/eco/patch/patch.tcl eco/eco.tcl tools/eco_net_layers.tcl eco/layer_diff.py flow/nfp_top/config.mk $(call FINAL_HOOKS,nfp_top) \
-  $(FINAL_INPUTS_nfp_top) tools/flow.mk,$(ECO_LAYERS) $(FLOW_DONT_USE_nfp_top)))
-
 $(addprefix $(BUILD)/nfp_top/final/6_final.,v def odb): $(BUILD)/nfp_top/final/nfp_top.gds ;
-
-.PHONY: eco
-eco: $(BUILD)/nfp_top/eco/final/nfp_top.gds
 
 # Each stage hands on its constraints beside its database, written by the same recipe.
 STAGE_SDC := floorplan/2_floorplan place/3_place spares/3_place cts/4_cts global_route/5_1_grt route/5_route
@@ -159,10 +136,9 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGE_SDC),\
 
 include tools/flow.mk
 
-# Speed grades (specification, Speed grades). The 1.0 GHz grade is the levels above, as release 1.2
-# builds them. Each other grade builds its levels, LEVEL_GRADE, into build/LEVEL_GRADE from files of
-# its own, flow/LEVEL_GRADE and constraints/LEVEL_GRADE, and from the current RTL (revision 2) with
-# no ECO. Nothing here changes an input of the 1.0 GHz stages.
+# Speed grades (specification, Speed grades). The 1.0 GHz grade is the levels above. Each other grade
+# builds its levels, LEVEL_GRADE, into build/LEVEL_GRADE from files of its own, flow/LEVEL_GRADE and
+# constraints/LEVEL_GRADE, and from the same RTL. Nothing here changes an input of the 1.0 GHz stages.
 GRADES := 1100
 GRADE_LEVELS := $(foreach grade,$(GRADES),nfp_tile_$(grade) nfp_top_$(grade))
 grade_hooks = flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) constraints/$(1)/flow.sdc tools/grade.mk tools/hold_missed_only.tcl
@@ -336,10 +312,9 @@ signoff-checks-$(1): layout-$(1) layout
 endef
 $(foreach grade,$(GRADES),$(eval $(call grade_signoff,$(grade))))
 
-# The 1.0 GHz grade stands on release 1.2's masks, so its views must equal those of a clean build of
+# The 1.0 GHz tile is release 1.2's tile, so its GDS and views must equal those of a clean build of
 # release 1.2, whose sums runs/grade_1000_reference.sha256 holds (made by reference-sums).
-REFERENCE_FILES := $(BUILD)/nfp_tile/final/nfp_tile.gds $(TILE_VIEW_FILES) $(BUILD)/nfp_top/final/nfp_top.gds \
-  $(BUILD)/nfp_top/eco/final/nfp_top.gds
+REFERENCE_FILES := $(BUILD)/nfp_tile/final/nfp_tile.gds $(TILE_VIEW_FILES)
 .PHONY: reference-sums check-reference
 reference-sums: $(REFERENCE_FILES)
 	@sha256sum $(REFERENCE_FILES)

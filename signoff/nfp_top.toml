@@ -3,18 +3,10 @@ include = "signoff/nfp_top.limits.toml"
 design = "design.json"
 patience = 3
 
-# Revision 2 is the base of revision 1 with a metal-only ECO, and files.synth is the synthesis of
-# the revised RTL that the ECO's netlist is proved against.
 [files]
-synth = "build/nfp_top/eco/synth/nfp_top.v"
-def = "build/nfp_top/eco/final/nfp_top.def"
-gds = "build/nfp_top/eco/final/nfp_top.gds"
-
-[frozen]
-start = "build/nfp_top/final/nfp_top.def"
-keep = ["base_layers", "pins", "outline"]
-layers = ["M5", "V4", "M6", "V5", "M7", "V6", "M8", "V7", "M9", "V8", "V9", "Pad"]
-reason = "the ECO to revision 2 rewires four spare cells and two hold cells' inputs and routes ten nets on M1 to M4, so every cell and its place, the fill, the pins, the outline and the layers from M5 up stay as the base's"
+synth = "build/nfp_top/synth/nfp_top.v"
+def = "build/nfp_top/final/nfp_top.def"
+gds = "build/nfp_top/final/nfp_top.gds"
 
 [[mode]]
 name = "func"
@@ -61,12 +53,12 @@ reason = "each domain's registered reset, and the register side's view of the co
 scheme = "qualified"
 from = ["u_crossing.read_data"]
 to = ["u_regs.reg_rdata"]
-reason = "read data held by the compute side from its acknowledge toggle until the next request"
+reason = "read data loaded only when the compute side serves a read, and held from its acknowledge toggle until the next read, across a reset of either side"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.request_select", "u_regs.request_data", "u_regs.request_operation"]
-reason = "request fields held by the register side from its request toggle until the acknowledge returns"
+reason = "request fields loaded only when the register side starts a transfer, and held from its request toggle until the acknowledge returns, across a reset of either side"
 
 
 [power]
@@ -91,6 +83,12 @@ driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = "scan_en"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]

@@ -3,7 +3,6 @@ include = "signoff/nfp_top_1100.limits.toml"
 design = "designs/nfp_top_1100.json"
 patience = 3
 
-# The grade is a new mask set of revision 2, built from the current RTL with no ECO.
 [files]
 synth = "build/nfp_top_1100/synth/nfp_top.v"
 def = "build/nfp_top_1100/final/nfp_top.def"
@@ -61,12 +60,12 @@ reason = "each domain's registered reset, and the register side's view of the co
 scheme = "qualified"
 from = ["u_crossing.read_data"]
 to = ["u_regs.reg_rdata"]
-reason = "read data held by the compute side from its acknowledge toggle until the next request"
+reason = "read data loaded only when the compute side serves a read, and held from its acknowledge toggle until the next read, across a reset of either side"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.request_select", "u_regs.request_data", "u_regs.request_operation"]
-reason = "request fields held by the register side from its request toggle until the acknowledge returns"
+reason = "request fields loaded only when the register side starts a transfer, and held from its request toggle until the acknowledge returns, across a reset of either side"
 
 
 [power]
@@ -91,6 +90,12 @@ driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = "scan_en"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]

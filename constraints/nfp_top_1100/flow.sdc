@@ -93,10 +93,9 @@ set_output_delay {*}$register_outside -min 0 $register_chain_outputs
 # Left free here, so that both the capture and the shift paths are built and repaired for hold.
 set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-# Setup from scan_en is left to sign-off's shift mode, which times it at the 10 ns clocks, because
-# the functional mode holds scan_en at 0. Here clk_core at 909 ps and clk_reg at 5 ns share no period,
-# so the clk_reg registers would see 1 ps between the nearest edges and the repair would buffer the
-# enable for nothing.
+# Setup from scan_en is timed in sign-off's shift mode, where the enable is free and both clocks run
+# at 10 ns, the only clocks at which it switches. Here clk_core at 909 ps and clk_reg at 5 ns share no
+# period, so the clk_reg registers would see 1 ps between the nearest edges.
 set_false_path -setup -from [get_ports scan_en]
 
 # register to compute crossing

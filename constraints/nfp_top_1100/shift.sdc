@@ -21,10 +21,6 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
-# shift
-# The chains shift with their enable held at 1, which also forces every clock gate on.
-set_case_analysis 1 [get_ports scan_en]
-
 # boundary drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -76,6 +72,12 @@ set_input_delay {*}$register_outside -max 2000 $register_chain_inputs
 set_input_delay {*}$register_outside -min 0 $register_chain_inputs
 set_output_delay {*}$register_outside -max 2000 $register_chain_outputs
 set_output_delay {*}$register_outside -min 0 $register_chain_outputs
+
+# scan enable
+# Left free, so that the enable's switching is timed at the shift clocks, into every scan flop, clock
+# gate and tile. The tester drives it like the chains' inputs.
+set_input_delay {*}$core_outside -max 2000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
 # register to compute crossing
 set core_synchronizers [get_cells {u_crossing.u_*_sync.meta*}]
