@@ -45,8 +45,9 @@ else
   done
   design+=(tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_L.sv)
 fi
-# The probes bind into the design and are kept out of the sign-off runs, which also simulate netlists.
-bench=(tb/nfp_tb_pkg.sv tb/nfp_tb.sv tb/nfp_tb_probe.sv tb/nfp_tb_directed.sv)
+# The probes and the crossing watch bind into the design and are kept out of the sign-off runs, which
+# also simulate netlists.
+bench=(tb/nfp_tb_pkg.sv tb/nfp_tb.sv tb/nfp_tb_probe.sv tb/nfp_tb_directed.sv tb/nfp_tb_crossing_watch.sv)
 
 mkdir -p "$build/logs"
 verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
