@@ -272,6 +272,30 @@ tready-padding-$(1):
 endef
 $(foreach level,$(filter nfp_top_%,$(GRADE_LEVELS)),$(eval $(call tready_padding_rule,$(level))))
 
+# Setup at SS and hold at FF from scan_en in each top's shift mode, on its routed database with the
+# parasitics that sign-off extracted (checks/scan_enable.tcl), so make signoff comes first
+SCAN_ENABLE_DIR := $(CHECKS)/scan_enable
+SCAN_ENABLE_SDC ?= shift.sdc
+define scan_enable_rule
+.PHONY: scan-enable-$(1)
+scan-enable-$(1):
+	@rm -rf $(SCAN_ENABLE_DIR)/$(1) && mkdir -p $(SCAN_ENABLE_DIR)/$(1)
+	status=0; \
+	$(foreach check,setup hold,\
+	  LEVEL=$(1) CHECK=$(check) CORNER=$(if $(filter setup,$(check)),SS,FF) \
+	    LIB_FILES='$(call drain_libs,$(if $(filter setup,$(check)),slow,fast),$(1))' \
+	    DATABASE=$(call routed_dir,$(1))/6_final.odb \
+	    SPEF=$(SIGNOFF_DIR)/$(1)/parasitics/$(if $(filter setup,$(check)),SS,FF).spef \
+	    SDC=constraints/$(1)/$(SCAN_ENABLE_SDC) THREADS=$(CHECK_THREADS) \
+	    timeout 900 $(LAYPNR) -exit -no_init checks/scan_enable.tcl > $(SCAN_ENABLE_DIR)/$(1)/$(check).log 2>&1 || status=1; \
+	  grep -E '^(INFO|FIGURE|FAIL)' $(SCAN_ENABLE_DIR)/$(1)/$(check).log || status=1;) \
+	exit $$$$status
+endef
+$(foreach level,nfp_top $(filter nfp_top_%,$(GRADE_LEVELS)),$(eval $(call scan_enable_rule,$(level))))
+
+.PHONY: scan-enable
+scan-enable: scan-enable-nfp_top $(addprefix scan-enable-,$(filter nfp_top_%,$(GRADE_LEVELS)))
+
 # Own checks of each speed grade (Makefile, Speed grades) on the grade's routed levels, LEVEL_GRADE,
 # with outputs in build/checks_GRADE. They follow the rules above. The four-state check reads only the RTL, which every grade shares, so check-xprop serves
 # them all. The workload is given each grade's clock period.
