@@ -1,6 +1,6 @@
 # Continuous integration. Every step runs and is counted; one failure does not stop the others.
 CI_LOG := $(BUILD)/ci
-CI_STEPS := model tile-units bench4 bench-top bench-tile place-tile floorplan-tile equivalence-tile early-tile early-top
+CI_STEPS := model tile-units bench-rtl bench4 bench-top bench-tile place-tile floorplan-tile equivalence-tile early-tile early-top
 CI_CORES ?= 12
 TILE_CHAINS := $(shell sed -n "s/.*SCAN_TILE_CHAINS = \([0-9]*\);.*/\1/p" rtl/nfp_pkg.sv)
 TILE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -26,6 +26,10 @@ ci-model:
 	python3 model/test_model.py
 
 ci-bench4: check-bench4
+
+# every run of tb/run.sh, with the probes and the crossing watch bound into the RTL
+ci-bench-rtl:
+	BUILD=$(BUILD)/tb_ci JOBS=4 tb/run.sh
 
 ci-tile-units:
 	$(MAKE) -C tests/tile all
