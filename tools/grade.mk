@@ -108,7 +108,7 @@ $(BUILD)/$(1)/route/5_route.odb: $(BUILD)/$(1)/stamps/route.sha
 
 $(BUILD)/$(1)/final/$(3).gds: $(BUILD)/$(1)/stamps/final.sha
 	rm -rf $$(@D) && mkdir -p $$(@D)
-	cp $(BUILD)/$(1)/route/5_route.odb $(BUILD)/$(1)/route/5_route.sdc $$(@D)/
+	cp $(call grade_routed,$(1))/5_route.odb $(BUILD)/$(1)/route/5_route.sdc $$(@D)/
 	$(call carry,route,$$(@D),bit_slices.txt scan_chains.txt)
 	$(call grade_stage_sdc,$(1),$$(@D)/5_route.sdc,final)
 	$$(call grade_orfs,$(1),final,$(3)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
@@ -133,6 +133,34 @@ runs/$(1)_routed.png: $(BUILD)/$(1)/final/$(3).gds flow/common/picture.tcl
 endef
 
 $(foreach level,$(GRADE_LEVELS),$(eval $(call grade_rules,$(level),,$(call grade_base,$(level)))))
+
+# Metal-only ECO of a grade level on its routed database, for a level with a patch in
+# GRADE_ECO_PATCH_LEVEL: eco/eco.tcl rewires the patch's spares and routes the nets that it touched
+# on GRADE_ECO_LAYERS, and the final stage starts from its database. The DEFs before and after and
+# the layers that changed stay beside it.
+grade_routed = $(if $(GRADE_ECO_PATCH_$(1)),$(BUILD)/$(1)/eco,$(BUILD)/$(1)/route)
+grade_layer = $(shell sed -n 's/^export $(2) = //p' flow/$(call grade_base,$(1))/config.mk)
+
+define grade_eco_rules
+$(BUILD)/$(1)/eco/5_route.odb: $(BUILD)/$(1)/stamps/eco.sha
+	rm -rf $$(@D) && mkdir -p $$(@D)/reports
+	BASE_DATABASE=$$(abspath $(BUILD)/$(1)/route/5_route.odb) PATCH=$$(abspath $(GRADE_ECO_PATCH_$(1))) \
+	  ECO_LAYERS=$(GRADE_ECO_LAYERS) MIN_ROUTING_LAYER=$$(call grade_layer,$(1),MIN_ROUTING_LAYER) \
+	  MAX_ROUTING_LAYER=$$(call grade_layer,$(1),MAX_ROUTING_LAYER) \
+	  MIN_CLK_ROUTING_LAYER=$$(call grade_layer,$(1),MIN_CLK_ROUTING_LAYER) \
+	  REPORTS_DIR=$$(abspath $$(@D))/reports ECO_DATABASE=$$(abspath $$@) TOOL_HOOKS=$(abspath tools) \
+	  $(LAYPNR) -exit -no_init $(abspath eco/eco.tcl) > $$(@D)/eco.log 2>&1 \
+	  || { tail -20 $$(@D)/eco.log; exit 1; }
+	grep -E "FLW-0943|violations = " $$(@D)/eco.log | tail -2
+	for stage in route eco; do \
+	  DATABASE=$$(abspath $(BUILD)/$(1))/$$$$stage/5_route.odb DEF=$$(abspath $$(@D))/$$$$stage.def \
+	    $(LAYPNR) -exit -no_init $(abspath flow/common/write_def.tcl) > $$(@D)/write_def_$$$$stage.log 2>&1 \
+	    || { tail $$(@D)/write_def_$$$$stage.log; exit 1; }; \
+	done
+	$(PYTHON) eco/layer_diff.py $$(@D)/route.def $$(@D)/eco.def $$(@D)/reports/eco_layers.txt
+	cat $$(@D)/reports/eco_layers.txt
+endef
+$(foreach level,$(GRADE_ECO_LEVELS),$(eval $(call grade_eco_rules,$(level),,$(call grade_base,$(level)))))
 
 # The grade tile's views, each in a session of its own, from its constraints without the inputs'
 # driving cell
