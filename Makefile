@@ -163,6 +163,12 @@ GRADE_SOURCED_SDC_nfp_tile_1100 := global_route route final
 # by an exception that only its tree stage reads (constraints/nfp_top_1100/flow.sdc); global routing
 # starts from the constraints without it.
 GRADE_SOURCED_SDC_nfp_top_1100 := global_route
+# The grade top's routed database takes a metal-only ECO before its final stage: one tile input that
+# the hub delivers under the tile's hold budget takes a spare buffer (eco/nfp_top_1100_drain_addr.tcl,
+# run r23). The nets that it touches are routed again on M2 and M3.
+GRADE_ECO_PATCH_nfp_top_1100 := eco/nfp_top_1100_drain_addr.tcl
+GRADE_ECO_LEVELS := $(foreach level,$(GRADE_LEVELS),$(if $(GRADE_ECO_PATCH_$(level)),$(level)))
+GRADE_ECO_LAYERS := M2-M3
 
 # stamps of a grade level $(1) of design $(2), stage by stage as the 1.0 GHz level's
 define grade_stamps
@@ -184,7 +190,10 @@ $(call stamp,$(1),global_route,$(BUILD)/$(1)/cts/4_cts.odb $(BUILD)/$(1)/cts/4_c
 $(call stamp,$(1),route,$(BUILD)/$(1)/global_route/5_1_grt.odb $(BUILD)/$(1)/global_route/5_1_grt.sdc \
   $(call ROUTE_HOOKS,$(2)) $(call grade_hooks,$(1)) $(if $(filter nfp_top,$(2)),$(call grade_view_files,$(1))),\
   $(call grade_dont_use,$(1),route))
-$(call stamp,$(1),final,$(BUILD)/$(1)/route/5_route.odb $(BUILD)/$(1)/route/5_route.sdc $(call FINAL_HOOKS,$(2)) \
+$(if $(GRADE_ECO_PATCH_$(1)),$(call stamp,$(1),eco,$(BUILD)/$(1)/route/5_route.odb $(GRADE_ECO_PATCH_$(1)) \
+  eco/eco.tcl eco/layer_diff.py tools/eco_net_layers.tcl flow/common/write_def.tcl tools/grade.mk \
+  $(call grade_hooks,$(1)),$(GRADE_ECO_LAYERS)))
+$(call stamp,$(1),final,$(call grade_routed,$(1))/5_route.odb $(BUILD)/$(1)/route/5_route.sdc $(call FINAL_HOOKS,$(2)) \
   $(call grade_hooks,$(1)) $(if $(filter nfp_top,$(2)),$(call grade_view_files,$(1)) \
   $(BUILD)/nfp_tile_$(call grade_of,$(1))/final/nfp_tile.gds),$(call grade_dont_use,$(1),final))
 $(call stamp,$(1),views,$(BUILD)/$(1)/final/$(2).gds constraints/$(1)/flow.sdc flow/common/views.tcl tools/grade.mk,\

@@ -1,9 +1,21 @@
-# Metal-only ECO on the base's routed database: the patch rewires spare cells, and only the nets
-# whose pins changed are routed again
+# Metal-only ECO on a routed database: the patch rewires spare cells, and only the nets whose pins
+# changed are routed again
 read_db $::env(BASE_DATABASE)
 source $::env(PATCH)
 
 set block [ord::get_db_block]
+
+# connections that a hand-written patch expects, so that it never lands on another layout
+if {[info exists eco_expected]} {
+  foreach expected $eco_expected {
+    lassign $expected instance pin name
+    set inst [$block findInst $instance]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $name} {
+      utl::error FLW 944 "ECO: $instance/$pin is not on $name, so the patch is not for this database"
+    }
+  }
+}
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -52,7 +52,6 @@ reason = "toggle handshake of the register crossing, each toggle through a two-f
 
 [[crossing]]
 scheme = "reset"
-modes = ["func"]
 from = ["u_core_reset.reset_n_out", "u_register_reset.reset_n_out", "u_regs.u_core_reset_sync.sync_out"]
 reason = "each domain's registered reset, and the register side's view of the compute reset, reach the other domain through two-flop synchronizers"
 

@@ -80,7 +80,9 @@ set_input_delay {*}$core_outside -max 2000 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
 # register to compute crossing
-set core_synchronizers [get_cells {u_crossing.u_*_sync.meta*}]
+# The bounds below take the synchronizers' data pins alone: scan_en, which is free in this mode and
+# counts from clk_core, also reaches their scan enable pins, and is timed at the whole shift cycle.
+set core_synchronizers [get_pins {u_crossing.u_*_sync.meta*/D}]
 set request_fields [get_cells {u_regs.request_operation* u_regs.request_select* u_regs.request_data*}]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_reg] -to $core_synchronizers
 # The request toggle and the reset flags enter clk_core only through two-flop synchronizers. One
@@ -93,7 +95,7 @@ set_max_delay 1000 -ignore_clock_latency -from $request_fields -to [get_clocks c
 set_false_path -hold -from $request_fields -to [get_clocks clk_core]
 
 # compute to register crossing
-set register_synchronizers [get_cells {u_regs.u_*_sync.meta*}]
+set register_synchronizers [get_pins {u_regs.u_*_sync.meta*/D}]
 set read_fields [get_cells {u_crossing.read_data*}]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to $register_synchronizers
 # The acknowledge toggle and the compute reset flag enter clk_reg only through two-flop
