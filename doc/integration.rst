@@ -124,10 +124,11 @@ Resets
 
 Both resets are active low and synchronous to their own clock, and each can be asserted alone. The
 clocks must run while a reset is asserted. The Interface chapter, section Resets and the crossing,
-gives what each reset clears and the minimum lengths: 24 ``clk_core`` cycles for ``rst_core_n`` and
-4 ``clk_reg`` cycles for ``rst_reg_n``. Neither stream accepts or offers a beat while the compute
-domain is in reset, and the register port acknowledges nothing while the register domain is in
-reset.
+gives what each reset clears and the minimum lengths: 24 ``clk_core`` cycles for ``rst_core_n``, and
+4 ``clk_reg`` cycles for ``rst_reg_n``, or 4 ``clk_core`` plus 2 ``clk_reg`` cycles if that is
+longer, which is the case with ``clk_core`` below 400 MHz. Neither stream accepts or offers a beat
+while the compute domain is in reset, and the register port acknowledges nothing while the register
+domain is in reset.
 
 The host has work to do after each reset:
 

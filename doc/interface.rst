@@ -175,30 +175,44 @@ Registers
 ---------
 
 Addresses are byte addresses. Reads of an address that is not listed return 0, and writes to it or to
-a read-only register are acknowledged and ignored.
+a read-only register are acknowledged and ignored. Bits that are not listed (``CTRL`` [31:1] and the
+unused bits of ``STATUS``) read 0, and writes to them are ignored.
 
-========== =============== ====== ======== =====================================================
-Address    Name            Access Reset    Function
-========== =============== ====== ======== =====================================================
+========== =============== ====== ========== =====================================================
+Address    Name            Access Reset      Function
+========== =============== ====== ========== =====================================================
 0x0000     ``ID``          RO     0x4E465002 macro and revision: 0x4E ('N'), 0x46 ('F'),
-                                           0x50 ('P'), then the revision, 0x02
-0x0004     ``CTRL``        RW     0x1      [0] ``LIST_EN``: result records carry list beats,
-                                           read when each sweep's results are formed
-0x0008     ``SCRATCH``     RW     0x0      free for software, register domain
-0x0010     ``STATUS``      RO     0x0      compute domain, see below
-0x0014     ``SWEEPS``      RO     0x0      sweeps completed since compute reset
-0x0018     ``J_RECORDS``   RO     0x0      j records of the current or last sweep, counted
-                                           from 0 again at the first record after an end
-                                           record
-0x001C     ``HOLD_CYCLES`` RO     0x0      cycles of the current or last sweep in which the ingress
-                                           held j records for a full candidate FIFO
-0x0020     ``ERR_CLEAR``   WO     \-       a 1 clears the matching sticky bit of ``STATUS``
-========== =============== ====== ======== =====================================================
+                                             0x50 ('P'), then the revision, 0x02
+0x0004     ``CTRL``        RW     0x1        [0] ``LIST_EN``: result records carry list beats,
+                                             read as each result record is formed
+0x0008     ``SCRATCH``     RW     0x0        free for software, register domain
+0x0010     ``STATUS``      RO     0x0        compute domain, see below
+0x0014     ``SWEEPS``      RO     0x0        sweeps completed since compute reset
+0x0018     ``J_RECORDS``   RO     0x0        j records of the current or last sweep, counted
+                                             from 0 again at the first i, j or end record after
+                                             an end record. Config and discarded records leave
+                                             it as it is.
+0x001C     ``HOLD_CYCLES`` RO     0x0        cycles of the current or last sweep in which the ingress
+                                             held j records for a full candidate FIFO
+0x0020     ``ERR_CLEAR``   WO     \-         a 1 clears the matching sticky bit of ``STATUS``,
+                                             reads 0
+========== =============== ====== ========== =====================================================
 
 ``STATUS`` bits: [0] ``CFG_LOADED`` (the compute domain holds the register snapshot), [1]
-``SCALE_VALID`` (a config record has been taken since compute reset), [2] ``BUSY`` (a sweep is in
-progress), [3] ``DRAINING``, [8] ``PROTOCOL_ERR`` (sticky), [9] ``NOCFG_ERR`` (sticky), [10]
-``OVERFLOW`` (a list overflowed in the last sweep). The counters saturate at 2^32 - 1.
+``SCALE_VALID`` (a config record has been taken since compute reset), [2] ``BUSY`` (from the first
+i, j or end record of a sweep until ``SWEEPS`` counts it), [3] ``DRAINING`` (while the sweep's result
+records are formed and sent), [8] ``PROTOCOL_ERR`` (sticky), [9] ``NOCFG_ERR`` (sticky), [10]
+``OVERFLOW`` (a list overflowed in the last sweep). A config record or a discarded record alone leaves
+``BUSY`` at 0. The counters saturate at 2^32 - 1.
+
+``STATUS`` and the counters follow the streams with the delays below, in ``clk_core`` cycles counted
+from the edge that takes a beat at a port. A sweep is counted in ``SWEEPS`` 2 cycles after the edge
+that takes its last result beat, and ``BUSY`` and ``DRAINING`` are 0 by then. A record shows in
+``J_RECORDS``, ``BUSY``, ``SCALE_VALID`` and the error bits within 34 cycles of its first beat, or of
+the beat whose ``tlast`` is misplaced, unless the ingress is holding j records for a full candidate
+FIFO. Only a record queued behind a config record that follows j records waits that long, because a
+config record enters the tiles once their pipelines are empty. Behind any other record the figure is at
+most 5 cycles.
 
 Register port protocol
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -225,7 +239,10 @@ Resets and the crossing
 -----------------------
 
 Each reset can be asserted alone. Neither stream accepts or offers a beat while the compute domain is
-in reset, and the register port acknowledges nothing while the register domain is in reset.
+in reset, and the register port acknowledges nothing while the register domain is in reset. Each reset
+is registered at its port, so a beat can still move at the first ``clk_core`` edge that samples
+``rst_core_n`` low, and none from the second. Likewise ``reg_ack`` can still be 1 at the first two
+``clk_reg`` edges that sample ``rst_reg_n`` low, and is 0 from the third.
 
 =================== ======================= ============================================================
 Reset               Minimum length          What it clears
@@ -234,15 +251,25 @@ Reset               Minimum length          What it clears
                                             accumulators, scale and threshold), FIFOs, list managers,
                                             drain, compute-side status and counters, the compute side of
                                             the crossing
-``rst_reg_n``       4 ``clk_reg`` cycles    the register domain: ``CTRL`` (to 0x1), ``SCRATCH``, the
-                                            register side of the crossing
+``rst_reg_n``       4 ``clk_reg`` cycles,   the register domain: ``CTRL`` (to 0x1), ``SCRATCH``, the
+                    or 4 ``clk_core`` plus  register side of the crossing
+                    2 ``clk_reg`` cycles
+                    if that is longer
 =================== ======================= ============================================================
 
 The core reset is distributed in a pipeline of one stage at the port, one a hub and one a tile, with
 every clock gate forced on while it is asserted, which takes at most 8 cycles. Its minimum length of
 24 cycles also covers the two-stage synchronizer into the register domain, so that the register side
-always sees a core reset (24 ns against two periods of 5 ns). The register reset's 4 cycles (20 ns)
-likewise cover the synchronizer into the compute domain.
+always sees a core reset (24 ns against two periods of 5 ns).
+
+The register reset must outlast a round trip through the crossing. The compute side sees it through its
+synchronizer and clears its acknowledge toggle, and that 0 must pass the register side's synchronizer
+before the register side leaves reset. Otherwise the register side can take the first snapshot or
+access after the reset as acknowledged before the compute domain has served it, and ``CFG_LOADED`` can
+stay 0, which stops the particle stream. The round trip takes up to 3 ``clk_core`` cycles and 1
+``clk_reg`` cycle, and one more of each when a synchronizer resolves a cycle late. The second term of
+the minimum, 4 ``clk_core`` plus 2 ``clk_reg`` cycles, is the longer one only with ``clk_core`` below
+400 MHz (at 100 MHz it comes to 50 ns, 10 ``clk_reg`` cycles).
 
 Each domain sees the other's reset through a synchronizer. While either side is in reset, both toggles
 of the crossing are held at 0.
@@ -250,6 +277,8 @@ of the crossing are held at 0.
 * An access to a compute-domain register while the register side sees the compute domain in reset
   completes at once. A read returns 0, and a write of ``CTRL`` updates only the register-domain copy.
   An access in flight when the compute domain enters reset completes in the same way.
+* A compute-domain access cut by a register reset may or may not have acted in the compute domain.
+  The host repeats it after the reset.
 * When both sides are out of reset, the register side sends a snapshot of ``CTRL`` through the
   crossing before it starts any other compute-domain access. Register accesses that reach the compute
   domain wait for it.

@@ -408,6 +408,8 @@ class Macro:
                 self.pair(particle, slot)
             return []
 
+        # an end record right after an end record is an empty sweep, which restarts the count
+        self.start_sweep()
         return self.end_sweep()
 
     def pair(self, j, slot):

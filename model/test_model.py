@@ -380,6 +380,18 @@ def test_top():
     macro.run(beats)
     check(macro.protocol_error and macro.scale == scale, "misplaced tlast flags an error and still counts beats")
 
+    # J_RECORDS restarts at the first i, j or end record after an end record
+    macro = model.Macro()
+    macro.run(model.stream_of([config, (model.KIND_I, i0), (model.KIND_J, near), (model.KIND_J, far),
+                               (model.KIND_I, i1), (model.KIND_END, None)]))
+    check(macro.j_records == 2, "J_RECORDS counts the sweep's j records")
+    macro.run(model.stream_of([config, (7, i0)]))
+    check(macro.j_records == 2, "config and discarded records leave J_RECORDS")
+    macro.run(model.stream_of([(model.KIND_END, None)]))
+    check(macro.j_records == 0 and macro.sweeps == 2, "an end record right after an end record restarts J_RECORDS at 0")
+    macro.run(model.stream_of([(model.KIND_J, near), (model.KIND_END, None)]))
+    check(macro.j_records == 1 and macro.sweeps == 3, "a sweep of one j record counts 1")
+
     # hex round trip
     lines = model.hex_lines(model.stream_of(records))
     check(all(len(line) == 33 for line in lines) and lines[-1] == model.SENTINEL, "hex line format")
