@@ -41,6 +41,9 @@ grade_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # level's constraints, in place of the one that the stage before wrote (Makefile gives the reasons).
 grade_stage_sdc = $(if $(filter $(3),$(GRADE_SOURCED_SDC_$(1))),echo "source $(abspath constraints/$(1)/flow.sdc)" > $(2))
 
+# routed database that the final stage starts from: the ECO's where the level has a patch (below)
+grade_routed = $(if $(GRADE_ECO_PATCH_$(1)),$(BUILD)/$(1)/eco,$(BUILD)/$(1)/route)
+
 # $(1): grade level, $(3): design
 define grade_rules
 # synthesis of the RTL at the grade's clock
@@ -138,7 +141,6 @@ $(foreach level,$(GRADE_LEVELS),$(eval $(call grade_rules,$(level),,$(call grade
 # GRADE_ECO_PATCH_LEVEL: eco/eco.tcl rewires the patch's spares and routes the nets that it touched
 # on GRADE_ECO_LAYERS, and the final stage starts from its database. The DEFs before and after and
 # the layers that changed stay beside it.
-grade_routed = $(if $(GRADE_ECO_PATCH_$(1)),$(BUILD)/$(1)/eco,$(BUILD)/$(1)/route)
 grade_layer = $(shell sed -n 's/^export $(2) = //p' flow/$(call grade_base,$(1))/config.mk)
 
 define grade_eco_rules
