@@ -211,7 +211,15 @@ $(foreach level,$(GRADE_LEVELS),$(eval $(BUILD)/$(level)/final/6_final.odb \
 
 # make handoff writes each grade's views into a folder of its own: build/handoff for 1.0 GHz,
 # build/handoff_GRADE for the others
-handoff: $(addprefix handoff-,$(GRADES))
+handoff: $(addprefix handoff-,$(GRADES)) handoff-eco
+
+# a grade top's ECO patch and the wiring it changed, beside the grade's views
+.PHONY: handoff-eco
+handoff-eco: $(addprefix handoff-,$(GRADES))
+	$(foreach level,$(GRADE_ECO_LEVELS),\
+	  cp $(GRADE_ECO_PATCH_$(level)) $(BUILD)/handoff_$(call grade_of,$(level))/$(call grade_base,$(level))_eco_patch.tcl && \
+	  cp $(BUILD)/$(level)/eco/reports/eco_layers.txt \
+	    $(BUILD)/handoff_$(call grade_of,$(level))/$(call grade_base,$(level))_eco_layers.txt &&) true
 
 # stage targets of each grade level, as of the 1.0 GHz levels
 $(foreach level,$(GRADE_LEVELS),$(foreach stage,synth floorplan global_place place spares cts global_route route final,\
