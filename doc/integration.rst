@@ -185,30 +185,25 @@ Spare cells and ECOs
 Both levels carry spare cells for metal-only changes, in groups of 19 along the data flow (the
 Specification, Spare cells): 266 in each tile and 285 at the top. ``make handoff`` writes
 ``nfp_tile_spares.txt`` and ``nfp_top_spares.txt``, with each spare's group, kind, cell, place and
-whether an ECO has taken it. Revision 2 took four spares of the top's register-block group
-(``spare_regs_aoi21_0`` and ``_1``, ``spare_regs_inv_0`` and ``_1``), and its patch is handed over
-as ``nfp_top_eco_patch.tcl`` with the wiring it changed, net by net and layer by layer, in
-``nfp_top_eco_layers.txt``.
+whether an ECO has taken it. In the 1.1 GHz top, hub 0's spare buffer ``spare_hub0_buf_0`` carries
+``drain_addr[2]`` of ``g_tile[2]``, which the hub otherwise delivers under the tile's hold budget.
+``build/handoff_1100`` holds its patch as ``nfp_top_eco_patch.tcl`` and the wiring it changed, net by
+net and layer by layer, as ``nfp_top_eco_layers.txt``.
 
-The next ECO starts from the released top's routed database and runs the same stage:
+The next ECO starts from the released top's routed database:
 
-1. Change the RTL and its testbench. The base stays buildable: ``make`` synthesizes the base from
-   the RTL with the base's ``ID`` (``BASE_ID`` in the Makefile), which must be the only line that
-   differs, or the build stops. A second ECO on top of revision 2 starts from revision 2's
-   database: point the stage's base database at ``build/nfp_top/eco/final`` and give it a folder
-   of its own.
-2. ``make eco`` synthesizes the current RTL with the base's settings, derives the patch
-   (``build/nfp_top/eco/patch``), rewires the spares on the base's database, routes the changed
-   nets and writes the views to ``build/nfp_top/eco/final``. The patch script handles a register
-   whose new next state is its old one with one term cleared or set, where the term is a net of
-   the base or the AND of two nets. It stops with a FAIL line on anything else, and such a patch is
-   then written by hand in the same form (``eco_rewired`` and ``eco_connections``).
-3. Read ``reports/eco_layers.txt``: it lists every net whose wiring changed and the layers it
-   touched. The ``layers`` entry of ``[frozen]`` in the top's sign-off configuration names the
-   layers that must stay as the base's.
-4. ``make signoff``: ``frozen`` compares the result with the base (cells, places, fill, pins,
-   outline and the named layers), and ``equiv`` and ``rtl`` prove the ECO's netlist against the
-   revised synthesis and the RTL.
+1. Write the patch in the form of ``eco/nfp_top_1100_drain_addr.tcl``: the connections it expects to
+   find (``eco_expected``), the instances other than spares that it rewires (``eco_rewired``) and the
+   new connections (``eco_connections``). ``eco/eco.tcl`` stops when an expected connection is not
+   there, so a patch cannot land on another layout. For a change of the RTL, ``eco/derive_patch.py``
+   derives the patch of a register whose next state gains or loses one term from the base's netlist
+   and the revised synthesis. It made revision 2 with ``make eco`` at commit c18afa2. The current
+   build does not run it.
+2. Name the patch in ``GRADE_ECO_PATCH_LEVEL`` in the Makefile. The level's ECO stage rewires the
+   spares on its routed database, routes the nets it touched on M2 and M3 and hands the result to
+   the final stage. ``build/LEVEL/eco/reports/eco_layers.txt`` lists every net whose wiring changed
+   and the layers it touched.
+3. ``make signoff``: ``equiv`` and ``rtl`` prove the new netlist against the synthesis and the RTL.
 
 The tile is not touched by a top ECO. Its views and GDS stay byte for byte as released.
 
@@ -224,12 +219,12 @@ place in the chip's floorplan with no change to the routing around it.
 Item                        1.0 GHz grade                           1.1 GHz grade
 =========================== ======================================= =======================================
 ``make handoff`` folder     ``build/handoff``                       ``build/handoff_1100``
-Revision                    2, by a metal-only ECO on revision 1    2, a mask set of its own
+Revision                    3                                       3
 ``clk_core`` in ``func``    1000 ps                                 909 ps
 Timing views                the top's Liberty at 1.0 GHz            the top's Liberty at 909 ps
 SDC                         ``nfp_top_func.sdc`` at 1000 ps         ``nfp_top_func.sdc`` at 909 ps
-Spare cells                 285 at the top, 266 a tile; four top    285 at the top, 266 a tile, all free
-                            spares used by the ECO
+Spare cells                 285 at the top, 266 a tile, all free    285 at the top, 266 a tile; one top
+                                                                    spare buffer used by the ECO
 =========================== ======================================= =======================================
 
 The 1.1 GHz grade's tile constraints (``nfp_tile_func.sdc`` and ``nfp_tile_shift.sdc`` in

@@ -181,8 +181,8 @@ unused bits of ``STATUS``) read 0, and writes to them are ignored.
 ========== =============== ====== ========== =====================================================
 Address    Name            Access Reset      Function
 ========== =============== ====== ========== =====================================================
-0x0000     ``ID``          RO     0x4E465002 macro and revision: 0x4E ('N'), 0x46 ('F'),
-                                             0x50 ('P'), then the revision, 0x02
+0x0000     ``ID``          RO     0x4E465003 macro and revision: 0x4E ('N'), 0x46 ('F'),
+                                             0x50 ('P'), then the revision, 0x03
 0x0004     ``CTRL``        RW     0x1        [0] ``LIST_EN``: result records carry list beats,
                                              read as each result record is formed
 0x0008     ``SCRATCH``     RW     0x0        free for software, register domain
@@ -304,8 +304,7 @@ most 300 flops of one level and one clock domain. In shift mode both clocks run 
 Revision history
 ----------------
 
-The revision is the low byte of ``ID``. Software can tell the two revisions apart by it alone, and
-nothing else seen at the ports or registers differs between them.
+The revision is the low byte of ``ID``, and software can tell the revisions apart by it alone.
 
 ======== ============ ===========================================================================
 Revision ``ID``       Change
@@ -313,4 +312,8 @@ Revision ``ID``       Change
 1        0x4E465001   first release (1.0 and 1.1)
 2        0x4E465002   ``ID`` reads revision 2. Made from revision 1's layout by a metal-only ECO
                       with spare cells (release 1.2)
+3        0x4E465003   The crossing's held read data and request fields keep their value through a
+                      reset of either side, so a read that a compute reset cuts returns 0 or the
+                      value read, never a mix of the two. Laid out from its RTL in both speed
+                      grades (release 1.5)
 ======== ============ ===========================================================================

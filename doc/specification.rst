@@ -422,7 +422,9 @@ straight from a register through a buffer. The clock slew at the register pins m
 
 ``clk_reg`` serves only the register block and the register side of the crossing, both in the west
 end zone. The two clocks are asynchronous. Every path between them passes a two-flop synchronizer
-(``nfp_sync``) or carries data that is held for the whole toggle handshake. These paths are bounded
+(``nfp_sync``) or carries data that is held for the whole toggle handshake. The held registers have
+no reset and load only when their side starts or serves a transfer, so a reset of either side
+leaves them as they are while the other side may still sample them. These paths are bounded
 by a maximum delay of one ``clk_core`` period (1000 ps) without clock latency and have no hold check,
 so the held data always settles before the synchronized toggle samples it.
 
@@ -445,12 +447,18 @@ every clock gate is forced on while its domain's reset is asserted. A reset thus
 even when the macro is idle. Each domain can be reset alone, and the Interface chapter gives what
 each reset clears and its minimum length.
 
-====== ======================== ============ ==========================================
-Mode   Clocks                   ``scan_en``  Constraints
-====== ======================== ============ ==========================================
-func   1.0 GHz and 200 MHz      0            ``func.sdc``
-shift  both at 100 MHz          1            ``shift.sdc``, resets held inactive
-====== ======================== ============ ==========================================
+====== ======================== ================ ==========================================
+Mode   Clocks                   ``scan_en``      Constraints
+====== ======================== ================ ==========================================
+func   1.0 GHz and 200 MHz      0                ``func.sdc``
+shift  both at 100 MHz          1 (tile), free   ``shift.sdc``, resets held inactive
+                                (top)
+====== ======================== ================ ==========================================
+
+The top's shift mode leaves ``scan_en`` free, with the 2 ns that the tester takes on the chains'
+inputs, so that the enable's switching is timed at the shift clocks into every scan flop, clock gate
+and tile. The tile's shift mode holds it at 1, and the tile's flow times it at the functional clock
+against a budget of 250 ps.
 
 Each level has both files in ``constraints/``, and a third, ``flow.sdc``, for the layout flow. It
 has the functional clocks with ``scan_en`` left free, so that the shift paths get hold repair. The
@@ -603,13 +611,17 @@ order nor the length of any chain handed to test. An unused spare holds a consta
 test. An ECO that uses a spare flop leaves it off the chains, and the chains' flop count for test
 stays as the Scan section gives.
 
-Revision 2 by a metal-only ECO
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Metal-only ECOs
+~~~~~~~~~~~~~~~
 
-Revision 2 differs from revision 1 in one line of the register block: ``ID`` reads 0x4E465002. It
-is made from revision 1's routed top by a metal-only ECO, so every cell, the pins, the outline, the
-tiles and the power layers stay as the base's. ``make`` builds the base first, from the RTL with the
-revision-1 ID, and the ECO stage in ``eco/`` then works on its routed database.
+A change that the spares can take is made on the routed top by a metal-only ECO, which keeps every
+cell, the pins, the outline, the tiles and the power layers. The scripts in ``eco/`` made revision 2
+(``ID`` 0x4E465002, one line of the register block) from revision 1's routed top in this way.
+Revision 3 is laid out from its RTL, and ``eco/derive_patch.py``, which derives the patch of an RTL
+change, runs at commit c18afa2, where ``make eco`` builds the base from the RTL with the revision-1
+ID and then works on its routed database. The build runs ``eco/eco.tcl`` on the 1.1 GHz top with a
+patch written by hand (``eco/nfp_top_1100_drain_addr.tcl``, Tile hold recovery), between its route
+and final stages.
 
 The patch is derived from two netlists. The current RTL is synthesized with the base's settings, and
 ``eco/derive_patch.py`` simulates every register's next state in that netlist and in the base's
@@ -637,19 +649,17 @@ as the base's. The sign-off command's ``frozen`` check compares the result with 
 Speed grades
 ------------
 
-The macro is built in two speed grades on one floorplan. The 1.0 GHz grade is release 1.2 as it
-stands: the base of revision 1 and revision 2 made from it by the metal-only ECO. The 1.1 GHz grade
-is a new mask set of revision 2, laid out from the current RTL with no ECO, for a product that takes
-the macro as a drop-in at a faster clock.
+The macro is built in two speed grades on one floorplan, each laid out from the RTL of revision 3
+with no ECO. The 1.1 GHz grade serves a product that takes the macro as a drop-in at a faster clock.
 
 ========================= ======================================= =======================================
 Item                      1.0 GHz grade                           1.1 GHz grade
 ========================= ======================================= =======================================
 ``clk_core`` in ``func``  1000 ps                                 909 ps
 Levels and configurations ``nfp_tile``, ``nfp_top``               ``nfp_tile_1100``, ``nfp_top_1100``
-RTL                       revision 1, then revision 2 by ECO      revision 2
+RTL                       revision 3                              revision 3
 Build folders             ``build/nfp_tile``, ``build/nfp_top``   ``build/nfp_tile_1100``,
-                          (ECO in ``build/nfp_top/eco``)          ``build/nfp_top_1100``
+                                                                  ``build/nfp_top_1100``
 Settings                  ``flow/nfp_tile``, ``flow/nfp_top``,    ``flow/nfp_tile_1100``,
                           ``constraints/nfp_tile``,               ``flow/nfp_top_1100``,
                           ``constraints/nfp_top``                 ``constraints/nfp_*_1100``
@@ -698,6 +708,8 @@ Tile input minimums     one figure for every corner, at FF        one for each c
                         (Tile port budgets)                       (Tile hold recovery)
 Tile hold repair        slow and fast in one set of constraints;  SS, TT and FF, each in its own mode;
                         6 ps, with slack kept in hand             8 ps, only ends that miss it
+Top ECO                 none                                      a spare buffer on one tile input that
+                                                                  the hub delivers under its minimum
 ======================= ========================================= =========================================
 
 How the grade closes
@@ -824,6 +836,13 @@ edges one track over the reserve with tracks free; and after the repairs on the 
 input port that meets logic gets its buffer back (two ports, ``s_axis_tdata[114]`` and ``[115]``, in
 the trials), since the setup repairs had taken those buffers out.
 
+The top's flow does not see the tile's budgets, only the hold arcs of its timing view, so a new top
+layout can deliver a class under its minimum where the flat hold is still met. In run r23 the hub
+delivered ``g_tile[2]``'s ``drain_addr[2]`` at 49.4 ps against 53 ps at FF and 68.0 ps against 72 ps
+at TT, with flat hold +19.7 ps on that end, and no other tile input within 4 ps of its minimum. A
+metal-only ECO on the grade top's routed database moves that pin to a branch of its own behind hub
+0's spare buffer (Metal-only ECOs), and the flat check then holds every class to its minimum again.
+
 Carried changes
 ~~~~~~~~~~~~~~~
 
@@ -839,10 +858,10 @@ The grade also takes the changes that release 1.2 left to the next base (run r17
   hub from a register on an ungated leaf through one inverter, and the 30 ps taken from run r10
   depended on that build's lead of the hub leaf over the tile's reference register. Release 1.4
   gives every class a minimum of each corner (Tile hold recovery).
-* At 909 ps the two clocks share no period, so the flow's constraints leave the setup of
-  ``scan_en`` to sign-off's shift mode. Otherwise the flow saw 1 ps between the nearest edges of
-  ``clk_core`` and ``clk_reg`` and buffered the enable for nothing. The crossings' bounds of one
-  ``clk_core`` period become 909 ps.
+* At 909 ps the two clocks share no period, so the flow's constraints leave out the setup of
+  ``scan_en``, which would see 1 ps between the nearest edges of ``clk_core`` and ``clk_reg``.
+  Sign-off's shift mode times it at the 10 ns clocks with the enable free (Resets and modes). The
+  crossings' bounds of one ``clk_core`` period become 909 ps.
 
 ``clk_en`` at 909 ps
 ~~~~~~~~~~~~~~~~~~~~
@@ -856,10 +875,10 @@ tile's.
 Building the grades
 ~~~~~~~~~~~~~~~~~~~
 
-``make signoff`` builds both grades and signs off all four levels. The 1.0 GHz grade's stages are as
-release 1.2 has them, and none of their inputs changed for the grade, so ``make`` builds that grade
-to the same bytes. ``runs/grade_1000_reference.sha256`` holds the sums of a clean build of
-release 1.2's views, and ``make check-reference`` compares the build with them. Each grade level
+``make signoff`` builds both grades and signs off all four levels. The 1.0 GHz tile's RTL and stages
+are as release 1.2 has them, so ``make`` builds it to the same bytes.
+``runs/grade_1000_reference.sha256`` holds the sums of a clean build of release 1.2's tile GDS and
+views, and ``make check-reference`` compares the build with them. Each grade level
 ``LEVEL_1100`` builds stage by stage into ``build/LEVEL_1100`` from ``flow/LEVEL_1100/config.mk``,
 which includes the 1.0 GHz level's configuration and then changes what the grade changes, and from
 ``constraints/LEVEL_1100``. The grade's top takes the grade's tile views and GDS.
