@@ -11,9 +11,9 @@ Views
 -----
 
 ``make handoff`` writes the views below to ``build/handoff`` from the routed databases of both
-levels of the 1.0 GHz grade, and the same set of the 1.1 GHz grade to ``build/handoff_1100``
-(without the ECO's patch and layer report, since that grade has no ECO). It runs after ``make signoff``, whose extraction gives the SPEF files. The last column says
-which check read each view in run r16, the build of release 1.2.
+levels of the 1.0 GHz grade, and the same set of the 1.1 GHz grade to ``build/handoff_1100``, with
+the patch and layer report of that grade's ECO. It runs after ``make signoff``, whose extraction gives the SPEF files. The last column says
+which check read each view in run r23, the build of release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +39,7 @@ which check read each view in run r16, the build of release 1.2.
      - sign-off (design, equiv, gatesim) and the own checks (scan shift, flat timing, power, skew)
    * - ``nfp_top_ss.spef`` and the others of each level and corner
      - SPEF at SS, TT and FF as sign-off extracted them; on ASAP7 its extraction has one set of
-       RC rules, so the three files of a level are the same (run r16)
+       RC rules, so the three files of a level are the same (run r23)
      - sign-off's parasitics, slack and power checks
    * - ``nfp_top_func.sdc`` and the others of each level and mode
      - the SDC of each mode of each level
@@ -72,20 +72,20 @@ East         ``m_axis_``, the other half of the scan ports
 Clocks and port timing
 ----------------------
 
-Insertion delay from each clock port, measured on the routed views of run r16 (own skew check,
-each corner in its own session):
+Insertion delay from each clock port, measured on the 1.0 GHz grade's routed views of run r23 (own
+skew check, each corner in its own session):
 
 ================================== ================== ================== ==================
 Clock arrival                      SS                 TT                 FF
 ================================== ================== ================== ==================
-``clk_core`` at the top's          471.0 to 523.9 ps, 365.5 to 398.2 ps, 303.9 to 326.8 ps,
-registers                          mean 496.4         mean 381.1         mean 315.5
-``clk_core`` at the tiles' clock   252.9 to 267.3 ps  202.4 to 212.2 ps  171.5 to 181.1 ps
+``clk_core`` at the top's          466.5 to 512.5 ps, 358.7 to 390.8 ps, 293.6 to 321.1 ps,
+registers                          mean 485.7         mean 371.7         mean 306.9
+``clk_core`` at the tiles' clock   242.8 to 260.8 ps  194.4 to 204.4 ps  166.8 to 174.1 ps
 pins (each tile's root gate)
-``clk_core`` at the SRAM clock     506.4 to 523.9 ps  388.9 to 398.2 ps  320.4 to 326.8 ps
+``clk_core`` at the SRAM clock     491.9 to 512.5 ps  374.5 to 390.8 ps  306.0 to 321.1 ps
 pins
-``clk_reg`` at its registers       62.5 to 63.1 ps,   45.8 to 46.4 ps,   36.2 to 36.8 ps,
-                                   mean 62.8          mean 46.1          mean 36.5
+``clk_reg`` at its registers       63.2 to 64.4 ps,   46.3 to 47.5 ps,   36.5 to 37.9 ps,
+                                   mean 63.9          mean 46.9          mean 37.2
 ================================== ================== ================== ==================
 
 The top's registers include its 30 spare flops, which the tree clocks with their units.
@@ -158,15 +158,16 @@ Scan
 ``scan_in`` and ``scan_out`` carry 302 chains of at most 300 flops each, numbered as the Interface
 chapter gives: 16 for each tile, 44 for the top's ``clk_core`` flops and 2 for its ``clk_reg`` flops.
 In shift mode both clocks run at 100 MHz, ``scan_en`` is 1 and both resets are held inactive. The
-tester may take 2,000 ps of the shift cycle on each side of the scan ports. ``scan_en`` must be 0 in
+tester may take 2,000 ps of the shift cycle on each side of the scan ports, and as much on
+``scan_en``, whose switching the shift constraints time at the shift clocks. ``scan_en`` must be 0 in
 functional mode, where the scan ports keep only a nominal 100 ps outside the macro.
 
 Activity and power
 ------------------
 
-At TT (0.70 V, 25 C) with the testbench's workload activity on the routed netlists of run r16,
-the standard cells draw 189.44 mW when busy (sequential 55.03, combinational 108.91, clock 25.49)
-and 3.29 mW when idle, 1.74% of the busy figure (own power check). The four SRAMs add 11.28 mW,
+At TT (0.70 V, 25 C) with the testbench's workload activity on the 1.0 GHz grade's routed netlists
+of run r23, the standard cells draw 189.35 mW when busy (sequential 55.04, combinational 108.89,
+clock 25.42) and 3.25 mW when idle, 1.71% of the busy figure (own power check). The four SRAMs add 11.28 mW,
 from their typical model, an estimate. Sign-off's power check gives 7.03 mW for one tile on its
 own workload window at TT.
 
@@ -248,5 +249,5 @@ Estimated and open
 * No GDS of the SRAM: its cell in the merged GDS is empty, and the chip team adds the memory's own
   layout.
 * Open: the top's mutant score (25 of 30 caught, limit 26) in both grades, so the macro is not
-  signed off. Both grades' tiles are signed off (release 1.4); see the README and
+  signed off. Both grades' tiles are signed off (release 1.5); see the README and
   ``signoff/pending``.

@@ -48,6 +48,10 @@ r22   nfp_tile      sign-off, PASS    0 (+35.0) 0         +7.5      1          0
 r22   nfp_top       ECO, sign-off     0 (+45.0) 0         +10.4     3          0     32,133
 r22   nfp_tile_1100 sign-off, PASS    0 (+22.9) 0         +6.7      1          0     28,043
 r22   nfp_top_1100  sign-off, OPEN    0 (+26.9) 0         +5.5      0          0     30,684
+r23   nfp_tile      sign-off, PASS    0 (+35.0) 0         +7.5      1          0     28,013
+r23   nfp_top       sign-off, OPEN    0 (+76.9) 0         +9.3      1          0     32,013
+r23   nfp_tile_1100 sign-off, PASS    0 (+22.9) 0         +6.7      1          0     28,043
+r23   nfp_top_1100  ECO, sign-off     0 (+19.4) 0         +5.5      0          0     31,245
 ===== ============= ================= ========= ========= ========= ========== ===== ==================
 
 A positive figure in brackets is the worst slack where no path fails.
@@ -63,7 +67,9 @@ figures of that build; its 1.0 GHz levels are release 1.2's, byte for byte. Rows
 of release 1.3.1, whose layouts are r19's byte for byte; only the testbench changed. Rows r21 are the
 flow's final reports of the trials that release 1.4 carries (tile trial d, top trial m), which the
 clean build of r22 repeated; rows r22 are sign-off's figures of that build, whose 1.0 GHz levels are
-release 1.2's, byte for byte.
+release 1.2's, byte for byte. Rows r23 are sign-off's figures of the clean build of revision 3, whose tiles are
+r22's; its 1.1 GHz top is the routed top after the metal-only ECO on one tile input (OPEN on the
+mutant score alone).
 
 RTL freeze
 ----------
@@ -74,4 +80,9 @@ finding or a failing test, and names it in its record.
 
 Revision 2 changes one line of the frozen RTL, the ``ID`` value of the register block, as the
 macro's second revision. It is made from the base of revision 1 (run r15) by a metal-only ECO
-(run r16), and ``make`` still builds that base.
+(run r16). The scripts that made it run at commit c18afa2.
+
+Revision 3 changes the register crossing (run r23). The reason of the crossing's constraints, that
+the data is held for the whole handshake, was untrue across a reset: the compute reset cleared the
+held read data and the register reset the request fields while the other side could still sample
+them. The bench's crossing watch fails on the earlier RTL.
