@@ -53,19 +53,19 @@ nfp_top,bench_hold_cycles,0
 nfp_top,bench_idle_end_ns,10875
 nfp_top,bench_idle_start_ns,8675
 nfp_top,bench_sweep_pairs_per_kcycle,5333
-nfp_top,cell_area_um2,5702.56
+nfp_top,cell_area_um2,5681.52
 nfp_top,core_area_um2,188154
 nfp_top,die_area_um2,190147
 nfp_top,excepted_endpoints,292
-nfp_top,exceptions,18
-nfp_top,hold_slack_ns,0.01037
+nfp_top,exceptions,17
+nfp_top,hold_slack_ns,0.009331
 nfp_top,max_delays_ns,1
 nfp_top,period_ns,1
-nfp_top,power_mw,138.456
-nfp_top,setup_slack_ns,0.044982
-nfp_top,synth_cells,22422
-nfp_top,timed_endpoints,44790
-nfp_top,wire_length_um,573237
+nfp_top,power_mw,138.348
+nfp_top,setup_slack_ns,0.076925
+nfp_top,synth_cells,22047
+nfp_top,timed_endpoints,54662
+nfp_top,wire_length_um,567789
 nfp_top_1100,bench_allneighbors_hold_cycles,0
 nfp_top_1100,bench_allneighbors_pairs_per_kcycle,5333
 nfp_top_1100,bench_busy_end_ns,6192
@@ -76,16 +76,16 @@ nfp_top_1100,bench_hold_cycles,0
 nfp_top_1100,bench_idle_end_ns,9914
 nfp_top_1100,bench_idle_start_ns,7912
 nfp_top_1100,bench_sweep_pairs_per_kcycle,5333
-nfp_top_1100,cell_area_um2,5717.36
+nfp_top_1100,cell_area_um2,5777.06
 nfp_top_1100,core_area_um2,188154
 nfp_top_1100,die_area_um2,190147
 nfp_top_1100,excepted_endpoints,292
-nfp_top_1100,exceptions,18
-nfp_top_1100,hold_slack_ns,0.005521
+nfp_top_1100,exceptions,17
+nfp_top_1100,hold_slack_ns,0.005478
 nfp_top_1100,max_delays_ns,1.909
 nfp_top_1100,period_ns,0.909
-nfp_top_1100,power_mw,153.129
-nfp_top_1100,setup_slack_ns,0.026931
-nfp_top_1100,synth_cells,22037
-nfp_top_1100,timed_endpoints,44790
-nfp_top_1100,wire_length_um,576212
+nfp_top_1100,power_mw,153.814
+nfp_top_1100,setup_slack_ns,0.019365
+nfp_top_1100,synth_cells,22088
+nfp_top_1100,timed_endpoints,54662
+nfp_top_1100,wire_length_um,575297
