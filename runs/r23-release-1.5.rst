@@ -28,8 +28,10 @@ Same folder, 34d358f        Stopped at the 1.1 GHz tile's final stage (``cp: can
                             '/5_route.odb'``): ``grade_routed`` was expanded before it was defined.
 Same folder, 8165456        The content stamps ran every stage whose inputs changed. Tiles PASS, both
                             tops OPEN on the mutant score alone, own checks and reference PASS.
-Clone of d90aab8, empty     The release build, from 15:49 UTC, the same command. Every GDS, DEF, view
-build folder                and the ECO's database equal the build above byte for byte.
+Clone of d90aab8, empty     The release build, the same command, 15:49 to 17:50 UTC (121 minutes, the
+build folder                tops' sign-off runs 81 minutes side by side with the own checks). Every GDS,
+                            DEF, view and the ECO's database equal the build above byte for byte, and
+                            so do the verdicts and ``runs/signoff.csv``.
 =========================== =========================================================================
 
 The first build's sign-off of the tops:
@@ -104,7 +106,9 @@ Sign-off
    PASS reference
 
 The 1.0 GHz top has no ``frozen`` check now, since it is no longer an ECO on a base. The release
-runs (``--release``) were not run for this version.
+runs (``--release``) were not run for this version. ``make handoff`` wrote the views of both grades
+on the clean build, with the 1.1 GHz grade's ECO patch and layer report; its spare list gives
+``spare_hub0_buf_0`` as used.
 
 =============================== ====================== ====================== =====================
 Figure                          r22 (release 1.4)      r23 (release 1.5)      Change
